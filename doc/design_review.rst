@@ -1,0 +1,201 @@
+==========================
+Zaratite-SVT Design Review
+==========================
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. One traced normal operation,
+one the limits, errors and mode changes, and one the budgets. They worked
+concrete cases through the plan and reported only faults that they could show.
+The readers also checked and found sound the accumulator width and rounding,
+the word and memory formats, the 17-cycle fit latency with three fits in
+flight, the SRAM read path, the port budgets, the west macro column, the pin
+counts per edge, the IR drop, the four-phase handshake under each reset and
+the scan chains split by clock.
+
+Section references below are to the specification (doc/specification.rst).
+A row stays open until its test or run has passed.
+
+
+1 Findings on the plan
+======================
+
+The findings on the first plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Credit was reserved only for fits in flight. With the track port
+       stalled and the output buffer full, a run of empty events each owes an
+       end-of-event word without dispatching a fit, so the words had no place.
+       In another case the end word of event N took the place reserved for a
+       fit of event N+1, which then reached the full window at its fixed
+       cycle 17.
+     - high
+     - Each combination and each end marker takes a credit, and the credits
+       cover the window slots and the output buffer together (section 6.3).
+     - bench run ``+test=stall_end``
+     - open
+   * - 2
+     - The half was released after its last combination had been read. When a
+       layer sends only its end word, or the event has no roads, no
+       combination is dispatched, so event N+2 waits for the half forever and
+       every port stalls.
+     - high
+     - The half is released once ``road_end`` has been taken and every
+       dispatched combination, possibly none, has been read. The end marker
+       is always sent (section 6.4).
+     - the protocol model (doc/protocol.rst), ``+test=directed`` and
+       ``+test=random`` with empty events
+     - open
+   * - 3
+     - Events N and N+2 use the same half, so equal hit identities recur. At
+       depth 16, or at depth 8 with ``track_ready`` low for three cycles during
+       a flush, a track of N+2 matched an entry of N still in the window and
+       was lost.
+     - high
+     - An end marker closes its event's entries, and closed entries never
+       match (section 7).
+     - ``+test=directed`` case ``repeat_road``
+     - open
+   * - 4
+     - The run bit was cleared and a constant write followed five cycles
+       later. Fits dispatched just before still read the banks for up to
+       eight cycles, so the write and a fitter read reached the single SRAM
+       port together. The map has the same hazard.
+     - high
+     - Map and constant accesses are served only with the run bit clear and
+       idle set, and get SLVERR otherwise (section 6.5).
+     - ``+test=axi``, table accesses in each cycle around the clearing of the
+       run bit
+     - open
+   * - 5
+     - Only data registers were replicated. The first-term select of the
+       accumulator gates 32 bits a lane, 192 pins if one register drives all
+       lanes, and the step and offset selects feed 12-bit multiplexers in six
+       lanes.
+     - high
+     - The 24-sink rule covers all fitter registers, with copies of each
+       control register in each lane, kept through synthesis (section 5).
+     - the fitter fanout script on the placed database, and again on the
+       final routed database
+     - open
+   * - 6
+     - With one seed, A (hits a b c d, chi-square 10), B (a b e f, 30) and C
+       (a b c f, 20) gave {A} in the order A, B, C, but {A, B} in the order
+       C, A, B, because C was removed before B arrived.
+     - medium
+     - First fix: every fitted track entered the window and losers kept
+       comparing. Revised by the second review (table 2, case R2): the window
+       counts only accepted tracks, so the outcome follows the arrival order,
+       which is fixed by the road order and the odometer order. The output is
+       the same for the same inputs, and the reference model follows the same
+       rules (section 7).
+     - ``+test=directed`` case ``triple`` (every order) and the reference
+       model's unit tests
+     - open
+   * - 7
+     - A road lookup takes about five cycles. A road with one combination
+       followed by a dropped road cost about ten cycles, and each
+       ``road_end`` cost the same. The throughput figure also moved with the
+       flush length and so with the window depth.
+     - medium
+     - Roads and road ends are screened one a cycle into a four-entry queue,
+       and the end marker costs no dispatch slot. The workload uses events of
+       equal structure, so that a design that loses no cycle gives 7.0
+       (sections 6.2 and 14).
+     - ``+test=workload`` at ``WINDOW_DEPTH`` 8 and 16
+     - open
+   * - 8
+     - At the slow corner the SRAM address, data and mask inputs need 0.89 to
+       1.06 ns of hold, against about 0.35 ns of flip-flop clock-to-output,
+       which leaves about 0.8 ns short on each input net with equal clocks.
+     - medium
+     - The SRAM clock pins are fed from an early branch, planned 0.8 ns ahead
+       at the slow corner, and the rest is repaired with delay cells
+       (section 13).
+     - SRAM input hold slack at both corners from the first routed run
+     - open until that run
+   * - 9
+     - A core reset in mid-event emptied the road FIFO and the halves while
+       the neighbours went on. The tail of event N's road list was paired with
+       the hits of event N+1, and all later events were shifted, with no error
+       flagged.
+     - medium
+     - A core reset restarts the event sequence at parity 0, and the
+       neighbours must restart at an event boundary (integration notes,
+       section 2). ``road_end`` carries its event's parity, and a mismatch
+       sets a sticky error bit (section 9).
+     - ``+test=core_reset`` and ``+test=directed`` case with a mismatched
+       ``road_end``
+     - open
+   * - 10
+     - The unit table summed to 26,400 cells against 31,000. The occupancy
+       counters did not appear in it, and the fitter was undercounted for a
+       PDK with no full-adder cell.
+     - medium
+     - The table was recounted (28,800 at depth 8). The first synthesis sets
+       ``WINDOW_DEPTH`` and the die size (sections 1.3 and 11.1).
+     - the cell count by unit at the first synthesis
+     - open
+
+
+2 Findings on the revised plan
+==============================
+
+The revised plan was reviewed again. Its three cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Idle was defined by dispatch having stopped and no fit being in
+       flight. A run bit cleared in mid-event stopped dispatch with a road
+       partly dispatched and screened roads waiting, and idle then came on. A
+       map or constant write could be served between two parts of one event.
+     - high
+     - Clearing the run bit lets the event in progress finish, end marker
+       included, and screens nothing of the next event. Idle also requires no
+       road active, an empty queue and no lookup in flight (section 6.5).
+     - ``+test=axi``, table accesses in each cycle around the clearing of the
+       run bit
+     - open
+   * - R2
+     - The window of finding 6 counted every fitted track, killed ones
+       included. A road whose combinations are mostly duplicates of one
+       accepted track filled the window with killed entries, which pushed the
+       accepted track out after ``WINDOW_DEPTH`` fits. A later duplicate with
+       a lower chi-square than the killed entries was then sent.
+     - medium
+     - The window counts only accepted tracks. A losing newcomer is
+       discarded, and a beaten older entry is removed and its slot freed. The
+       outcome follows the arrival order (section 7).
+     - ``+test=directed`` case ``triple`` and the reference model's unit
+       tests
+     - open
+   * - R3
+     - ``aclk`` is made from ``clk`` outside the block, so the two reach the
+       pins with some skew. The crossing paths were timed as if both clocks
+       arrived together, and the hold checks on their common edge had no
+       allowance for that skew.
+     - medium
+     - The chip keeps the skew at the pins within 100 ps (integration notes,
+       section 1), and the SDC adds 100 ps to the setup and hold uncertainty
+       of the paths between the clocks (section 8).
+     - sign-off timing of the paths between ``clk`` and ``aclk`` at both
+       corners
+     - open
