@@ -67,10 +67,13 @@ module buffer_control (
       half_full[0]      <= &done_next[0];
       half_full[1]      <= &done_next[1];
 
-      close_once: assert ((close_valid & ((close_half & writer_done_half1) | (~close_half & writer_done_half0))) == 5'b00000);
-      close_clear_apart: assert (!clear_valid || (close_valid & ~(close_half ^ {LAYERS{clear_half}})) == 5'b00000);
-      release_full: assert (!release_valid || half_full[release_half]);
-      clear_full: assert (!clear_valid || half_full[clear_half]);
+      // Checked only once the reset is known, so an unknown start does not fire them
+      if (reset_n) begin
+        close_once: assert ((close_valid & ((close_half & writer_done_half1) | (~close_half & writer_done_half0))) == 5'b00000);
+        close_clear_apart: assert (!clear_valid || (close_valid & ~(close_half ^ {LAYERS{clear_half}})) == 5'b00000);
+        release_full: assert (!release_valid || half_full[release_half]);
+        clear_full: assert (!clear_valid || half_full[clear_half]);
+      end
     end
   end
 

@@ -503,11 +503,14 @@ module combination_generator #(
         end
       end
 
-      credit_limit: assert (credit_count <= CREDIT_WIDTH'(CREDITS));
-      marker_alone: assert (!(issue_valid && issue_end));
-      fire_spacing: assert (!fire || fire_gap >= 4'(FIT_SPACING));
-      road_spacing: assert (fire || !(fire_in_road && !credit_stall && credit_available && fire_gap == 4'(FIT_SPACING)));
-      queue_bound: assert (!(queue_push && !queue_pop && queue_count == 3'(QUEUE_DEPTH)));
+      // Checked only once the reset is known, so an unknown start does not fire them
+      if (reset_n) begin
+        credit_limit: assert (credit_count <= CREDIT_WIDTH'(CREDITS));
+        marker_alone: assert (!(issue_valid && issue_end));
+        fire_spacing: assert (!fire || fire_gap >= 4'(FIT_SPACING));
+        road_spacing: assert (fire || !(fire_in_road && !credit_stall && credit_available && fire_gap == 4'(FIT_SPACING)));
+        queue_bound: assert (!(queue_push && !queue_pop && queue_count == 3'(QUEUE_DEPTH)));
+      end
     end
   end
 

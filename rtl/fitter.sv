@@ -199,7 +199,10 @@ module fitter (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
     end else begin
-      issue_spacing: assert (!(issue_valid && (|stage_valid[6:1])));
+      // Checked only once the reset is known, so an unknown start does not fire them
+      if (reset_n) begin
+        issue_spacing: assert (!(issue_valid && (|stage_valid[6:1])));
+      end
     end
   end
 

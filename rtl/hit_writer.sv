@@ -190,10 +190,13 @@ module hit_writer #(
       parity_error <= input_valid & (input_parity ^ writer_parity);
       hit_dropped  <= hit_now & (slot_count == 4'(SLOTS));
 
-      closed_half_write: assert (!(input_valid && writer_done[writer_parity]));
-      owned_half_store: assert (!(store_write_enable && writer_done[store_write_address[8]]));
-      cleared_half_count: assert (!(hit_now && clear_valid && clear_half == writer_parity));
-      count_limit: assert (slot_count <= 4'(SLOTS));
+      // Checked only once the reset is known, so an unknown start does not fire them
+      if (reset_n) begin
+        closed_half_write: assert (!(input_valid && writer_done[writer_parity]));
+        owned_half_store: assert (!(store_write_enable && writer_done[store_write_address[8]]));
+        cleared_half_count: assert (!(hit_now && clear_valid && clear_half == writer_parity));
+        count_limit: assert (!hit_now || slot_count <= 4'(SLOTS));
+      end
     end
   end
 

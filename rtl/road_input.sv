@@ -84,8 +84,11 @@ module road_input (
       end
       count <= count_next;
 
-      fifo_overflow: assert (!(push && !pop && count == 4'(DEPTH)));
-      fifo_underflow: assert (!(pop && count == 4'd0));
+      // Checked only once the reset is known, so an unknown start does not fire them
+      if (reset_n) begin
+        fifo_overflow: assert (!(push && !pop && count == 4'(DEPTH)));
+        fifo_underflow: assert (!(pop && count == 4'd0));
+      end
     end
   end
 

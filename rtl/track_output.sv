@@ -41,6 +41,17 @@ module track_output (
   logic [WIDTH-1:0] head_source;
   logic             next_track_valid;
   logic [1:0]       next_buffer_count;
+  logic [WIDTH-1:0] buffered_word;
+
+  // The read pointer never reaches 3, and the default arm keeps that code
+  // from reading past the three buffered words.
+  always_comb begin
+    case (buffer_read_pointer)
+      2'd1:    buffered_word = buffer_data[1];
+      2'd2:    buffered_word = buffer_data[2];
+      default: buffered_word = buffer_data[0];
+    endcase
+  end
 
   assign push         = word_valid & word_ready;
   assign send         = track_valid & track_ready;
@@ -48,7 +59,7 @@ module track_output (
 
   // head reload
   assign head_load   = (~track_valid | track_ready) & (~buffer_empty | push);
-  assign head_source = buffer_empty ? word_data[WIDTH-1:0] : buffer_data[buffer_read_pointer];
+  assign head_source = buffer_empty ? word_data[WIDTH-1:0] : buffered_word;
   assign buffer_pop  = head_load & ~buffer_empty;
   assign buffer_push = push & ~(head_load & buffer_empty);
 
