@@ -155,11 +155,14 @@ module road_warrior #(
   entry_t                             newcomer;
   logic                               newcomer_clock;
 
+  // The newcomer register loads only on a fit or a marker, never both, so the
+  // marker selects the fields. This keeps fit_valid, a fitter register, under
+  // the fanout limit.
   always_comb begin
     newcomer_source              = '0;
-    newcomer_source.end_of_event = ~fit_valid;
-    newcomer_source.parity       = fit_valid ? head_parity : marker_parity_delay[MARKER_DELAY];
-    if (fit_valid) begin
+    newcomer_source.end_of_event = marker_delay[MARKER_DELAY];
+    newcomer_source.parity       = marker_delay[MARKER_DELAY] ? marker_parity_delay[MARKER_DELAY] : head_parity;
+    if (!marker_delay[MARKER_DELAY]) begin
       newcomer_source.chi_square = fit_chi_square;
       newcomer_source.curvature  = fit_curvature;
       newcomer_source.phi        = fit_phi;

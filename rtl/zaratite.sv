@@ -3,7 +3,7 @@
 // ============================================================================
 
 module zaratite #(
-    parameter int WINDOW_DEPTH = 8
+    parameter int WINDOW_DEPTH = 16
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -37,15 +37,17 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 # ----------------------------------------------------------------------------
 # Verilator builds
 # ----------------------------------------------------------------------------
-# A -G option reaches only the top module, which is the bench, so the depth
-# 16 build compiles a copy of the top RTL file with its default changed.
+# A -G option reaches only the top module, which is the bench, so the build
+# at the other window depth compiles a copy of the top RTL file with its
+# default changed.
 
-BENCH_BIN      := $(BENCH_DIR)/d8/V$(BENCH_TOP)
-BENCH_BIN_D16  := $(BENCH_DIR)/d16/V$(BENCH_TOP)
-BENCH_TOP_D16  := $(BENCH_DIR)/d16/rtl/zaratite.sv
-BENCH_RTL_D16  := $(filter-out rtl/zaratite.sv,$(BENCH_RTL)) $(BENCH_TOP_D16)
+BENCH_ALT_DEPTH := 8
+BENCH_BIN       := $(BENCH_DIR)/main/V$(BENCH_TOP)
+BENCH_BIN_ALT   := $(BENCH_DIR)/alt/V$(BENCH_TOP)
+BENCH_TOP_ALT   := $(BENCH_DIR)/alt/rtl/zaratite.sv
+BENCH_RTL_ALT   := $(filter-out rtl/zaratite.sv,$(BENCH_RTL)) $(BENCH_TOP_ALT)
 
-.PHONY: bench-build bench-run bench-all bench-workload bench-d16 bench-d16-all \
+.PHONY: bench-build bench-run bench-all bench-workload bench-alt bench-alt-all \
         bench-sim bench-sim-all bench-sim-random bench-clean
 
 bench-build: $(BENCH_BIN)
@@ -55,14 +57,14 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES)
 	$(BENCH_VERILATOR) --Mdir $(@D)/obj -o ../$(@F) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
 	    || { tail -n 40 $(@D)/build.log; exit 1; }
 
-$(BENCH_TOP_D16): rtl/zaratite.sv
+$(BENCH_TOP_ALT): rtl/zaratite.sv
 	@mkdir -p $(@D)
-	sed -E 's/(parameter[[:space:]]+(int[[:space:]]+)?WINDOW_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\116/' $< > $@
-	@grep -Eq 'WINDOW_DEPTH[[:space:]]*=[[:space:]]*16' $@ || { echo "WINDOW_DEPTH default not found in $<"; exit 1; }
+	sed -E 's/(parameter[[:space:]]+(int[[:space:]]+)?WINDOW_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\1$(BENCH_ALT_DEPTH)/' $< > $@
+	@grep -Eq 'WINDOW_DEPTH[[:space:]]*=[[:space:]]*$(BENCH_ALT_DEPTH)\b' $@ || { echo "WINDOW_DEPTH default not found in $<"; exit 1; }
 
-$(BENCH_BIN_D16): $(BENCH_RTL_D16) $(BENCH_FILES)
+$(BENCH_BIN_ALT): $(BENCH_RTL_ALT) $(BENCH_FILES)
 	@mkdir -p $(@D)
-	$(BENCH_VERILATOR) --Mdir $(@D)/obj -o ../$(@F) $(BENCH_MODELS) $(BENCH_RTL_D16) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
+	$(BENCH_VERILATOR) --Mdir $(@D)/obj -o ../$(@F) $(BENCH_MODELS) $(BENCH_RTL_ALT) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
 	    || { tail -n 40 $(@D)/build.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -102,16 +104,16 @@ bench-run: $(BENCH_BIN)
 	$(BENCH_BIN) $(RUN) +period_ns=$(BENCH_PERIOD)
 
 bench-all: $(BENCH_BIN)
-	$(call bench_runs,$(BENCH_BIN),$(BENCH_DIR)/d8,)
+	$(call bench_runs,$(BENCH_BIN),$(BENCH_DIR)/main,)
 
 bench-workload: $(BENCH_BIN)
 	$(BENCH_BIN) +test=workload +period_ns=$(BENCH_PERIOD)
 
-bench-d16: $(BENCH_BIN_D16)
-	$(BENCH_BIN_D16) +test=workload +depth=16 +period_ns=$(BENCH_PERIOD)
+bench-alt: $(BENCH_BIN_ALT)
+	$(BENCH_BIN_ALT) +test=workload +depth=$(BENCH_ALT_DEPTH) +period_ns=$(BENCH_PERIOD)
 
-bench-d16-all: $(BENCH_BIN_D16)
-	$(call bench_runs,$(BENCH_BIN_D16),$(BENCH_DIR)/d16,+depth=16)
+bench-alt-all: $(BENCH_BIN_ALT)
+	$(call bench_runs,$(BENCH_BIN_ALT),$(BENCH_DIR)/alt,+depth=$(BENCH_ALT_DEPTH))
 
 # ----------------------------------------------------------------------------
 # Simulator runs
