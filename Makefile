@@ -1,0 +1,72 @@
+# ============================================================================
+# Makefile  Build, test and sign-off targets of the zaratite block
+# ============================================================================
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include model/murphi/model.mk
+include tools/equivalence.mk
+include scripts/check_flow.mk
+include scripts/fit_latency.mk
+include scripts/reset_xcheck.mk
+include scripts/scan_shift.mk
+
+.DEFAULT_GOAL := all
+
+SIGNOFF_CONFIG := signoff/zaratite.toml
+SIGNOFF_DIR    := build/signoff
+
+.PHONY: all test ci cases cases-check model-test signoff-quick signoff-early signoff
+
+# ----------------------------------------------------------------------------
+# Everything from committed files
+# ----------------------------------------------------------------------------
+
+all: cases-check model-test bench-all bench-alt place layout_picture check_floorplan check_fanout
+
+# ----------------------------------------------------------------------------
+# Reference model and cases
+# ----------------------------------------------------------------------------
+
+model-test:
+	python3 -m unittest model/test_model.py
+
+cases:
+	python3 model/generate_cases.py tests/cases
+
+# The generated cases must be exactly what the generator writes today.
+# Hand-written inputs (the bad cases of the own checks) sit beside them.
+cases-check:
+	@rm -rf build/cases_check
+	@mkdir -p build/cases_check
+	python3 model/generate_cases.py build/cases_check > build/cases_check.log
+	@for case in $$(ls build/cases_check); do \
+	    diff -r tests/cases/$$case build/cases_check/$$case || exit 1; \
+	done
+	@echo "cases-check: $$(ls build/cases_check | wc -l) generated cases unchanged"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/quick
+
+signoff-early: $(DATABASE_detail_place)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/06_detail_place.def --out $(SIGNOFF_DIR)/early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+test: ci
+
+# The flow goes through scan stitching and detailed placement, which take
+# seconds more than global placement, so the floorplan and scan check can
+# hold the stitched chains and the placed design.
+ci: model-test cases-check signoff-quick place check_flow check_floorplan check_fanout fit_latency \
+    signoff-early equivalence

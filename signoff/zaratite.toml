@@ -1,0 +1,65 @@
+# ============================================================================
+# zaratite.toml  Sign-off configuration of the zaratite block
+# ============================================================================
+
+include = "signoff/zaratite.limits.toml"
+design  = "design.json"
+patience = 4
+
+# aclk is clk divided by two at the source and phase aligned at the pins
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/flow/synth/zaratite.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/zaratite.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/zaratite_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/zaratite_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan and crossings
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+modes  = ["func"]
+reason = "each reset pin is synchronized by two flip-flops in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "aresetn"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers so the pins drive the flip-flops directly"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
