@@ -906,7 +906,8 @@ def depth_case():
     tables = random_tables(rng, styles=("small", "medium"))
     case = Case("depth",
                 "over 16 accepted tracks in one event with late duplicates of early tracks; "
-                "WINDOW_DEPTH 8 and 16 give different outputs", tables)
+                "WINDOW_DEPTH 8 and 16 give different outputs; a last event in which "
+                "sixteen discarded duplicates must not push an accepted track out", tables)
 
     allocator = RoadAllocator(rng)
 
@@ -938,12 +939,46 @@ def depth_case():
         event.interleave(rng)
         return event
 
+    # Track A (chi-square 10), then two roads of eight mutual duplicates each,
+    # whose seven losers must not push A out, then A2 (chi-square 17), which
+    # matches A and must be discarded at either depth
+    def accepted_only_event():
+        allocator.fresh_superstrips()
+        event = Event()
+        first = allocator.superstrip_set()
+        seed_superstrip = first[model.SEED_LAYER]
+        event.add(model.SEED_LAYER, seed_superstrip, seed_hit(2, 3))
+        for layer, value in enumerate([1, 1, 1, 0]):
+            event.add(layer, first[layer], silicon_hit(value))
+        duplicate_roads = []
+        for group in range(2):
+            superstrips = [allocator.superstrip(layer) for layer in range(4)] + [seed_superstrip]
+            event.add_many(0, superstrips[0], [silicon_hit(value) for value in range(8)])
+            for layer in range(1, 4):
+                event.add(layer, superstrips[layer], silicon_hit(0))
+            road_id = allocator.road_id()
+            tables.set_road(road_id, 1, SUM_SET, superstrips)
+            duplicate_roads.append(road_id)
+        second_layer3 = allocator.superstrip(3)
+        event.add(3, second_layer3, silicon_hit(1))
+        first_road = allocator.road_id()
+        tables.set_road(first_road, 1, SUM_SET, first)
+        second_road = allocator.road_id()
+        tables.set_road(second_road, 1, SUM_SET, first[:3] + [second_layer3, seed_superstrip])
+        event.roads = [first_road] + duplicate_roads + [second_road]
+        event.interleave(rng)
+        return event
+
     case.events.append(depth_event(["early", 8, "early", 5, "late", 6, 8, 4, "late"]))
     case.events.append(depth_event([3]))
     case.events.append(depth_event(["early", 6, 3, "late", 8, 1, "early", 4]))
     case.events.append(depth_event(["early", 4, 5, 3, "late", 5, "early"]))
+    case.events.append(accepted_only_event())
 
     case.evaluate()
+    for results in (case.results, case.results_d16):
+        found = [(track["d0"], track["chi_square"]) for track in decoded_tracks(results[4])]
+        require(found == [(1, 10), (0, 1), (0, 1)], "accepted-only event gave %s" % found)
     require(max(result.tracks for result in case.results_d16) > 16, "depth has no event over 16 tracks")
     for number in (0, 2, 3):
         require(case.results[number].words != case.results_d16[number].words,
