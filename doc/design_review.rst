@@ -42,7 +42,7 @@ The findings on the first plan are listed below.
      - Each combination and each end marker takes a credit, and the credits
        cover the window slots and the output buffer together (section 6.3).
      - bench run ``+test=stall_end``
-     - open
+     - passed at depth 16 and 8
    * - 2
      - The half was released after its last combination had been read. When a
        layer sends only its end word, or the event has no roads, no
@@ -52,9 +52,9 @@ The findings on the first plan are listed below.
      - The half is released once ``road_end`` has been taken and every
        dispatched combination, possibly none, has been read. The end marker
        is always sent (section 6.4).
-     - the protocol model (doc/protocol.rst), ``+test=directed`` and
-       ``+test=random`` with empty events
-     - open
+     - the protocol model (doc/protocol.rst), ``+test=directed``,
+       ``+test=random`` and ``+test=protocol`` with empty events
+     - passed
    * - 3
      - Events N and N+2 use the same half, so equal hit identities recur. At
        depth 16, or at depth 8 with ``track_ready`` low for three cycles during
@@ -64,7 +64,7 @@ The findings on the first plan are listed below.
      - An end marker closes its event's entries, and closed entries never
        match (section 7).
      - ``+test=directed`` case ``repeat_road``
-     - open
+     - passed at depth 16 and 8
    * - 4
      - The run bit was cleared and a constant write followed five cycles
        later. Fits dispatched just before still read the banks for up to
@@ -75,7 +75,7 @@ The findings on the first plan are listed below.
        idle set, and get SLVERR otherwise (section 6.5).
      - ``+test=axi``, table accesses in each cycle around the clearing of the
        run bit
-     - open
+     - passed
    * - 5
      - Only data registers were replicated. The first-term select of the
        accumulator gates 32 bits a lane, 192 pins if one register drives all
@@ -86,7 +86,8 @@ The findings on the first plan are listed below.
        control register in each lane, kept through synthesis (section 5).
      - the fitter fanout script on the placed database, and again on the
        final routed database
-     - open
+     - placed: 17 sink pins at most after ``fit_valid`` was relieved
+       (it drove 68 at first); routed: see runs/
    * - 6
      - With one seed, A (hits a b c d, chi-square 10), B (a b e f, 30) and C
        (a b c f, 20) gave {A} in the order A, B, C, but {A, B} in the order
@@ -100,7 +101,7 @@ The findings on the first plan are listed below.
        rules (section 7).
      - ``+test=directed`` case ``triple`` (every order) and the reference
        model's unit tests
-     - open
+     - passed
    * - 7
      - A road lookup takes about five cycles. A road with one combination
        followed by a dropped road cost about ten cycles, and each
@@ -112,7 +113,7 @@ The findings on the first plan are listed below.
        equal structure, so that a design that loses no cycle gives 7.0
        (sections 6.2 and 14).
      - ``+test=workload`` at ``WINDOW_DEPTH`` 8 and 16
-     - open
+     - passed, 7.000 cycles per fit at both depths
    * - 8
      - At the slow corner the SRAM address, data and mask inputs need 0.89 to
        1.06 ns of hold, against about 0.35 ns of flip-flop clock-to-output,
@@ -135,7 +136,7 @@ The findings on the first plan are listed below.
        sets a sticky error bit (section 9).
      - ``+test=core_reset`` and ``+test=directed`` case with a mismatched
        ``road_end``
-     - open
+     - passed
    * - 10
      - The unit table summed to 26,400 cells against 31,000. The occupancy
        counters did not appear in it, and the fitter was undercounted for a
@@ -144,7 +145,8 @@ The findings on the first plan are listed below.
      - The table was recounted (28,800 at depth 8). The first synthesis sets
        ``WINDOW_DEPTH`` and the die size (sections 1.3 and 11.1).
      - the cell count by unit at the first synthesis
-     - open
+     - 25,695 cells at depth 8, so ``WINDOW_DEPTH`` was set to 16
+       (27,419 cells); the split by unit is in the specification
 
 
 2 Findings on the revised plan
@@ -163,39 +165,46 @@ The revised plan was reviewed again. Its three cases are listed below.
      - Covered by
      - Status
    * - R1
-     - Idle was defined by dispatch having stopped and no fit being in
-       flight. A run bit cleared in mid-event stopped dispatch with a road
-       partly dispatched and screened roads waiting, and idle then came on. A
-       map or constant write could be served between two parts of one event.
+     - Road 5 is part-way through its combinations and roads 6 and 7 are
+       screened and waiting when software clears the run bit. Dispatch stops,
+       the fits drain and idle comes on. Software rewrites map entries 6 and
+       7 and the constant banks and sets the run bit again. Roads 6 and 7 keep
+       their old superstrips and sets and are fitted with the new constants,
+       and the rest of road 5 mixes old and new, with no error flagged.
      - high
      - Clearing the run bit lets the event in progress finish, end marker
        included, and screens nothing of the next event. Idle also requires no
        road active, an empty queue and no lookup in flight (section 6.5).
-     - ``+test=axi``, table accesses in each cycle around the clearing of the
-       run bit
-     - open
+     - ``+test=axi`` case ``run_reload``: run cleared in mid-event, tables
+       reloaded at idle, and every later event checked against the second
+       table set
+     - passed
    * - R2
-     - The window of finding 6 counted every fitted track, killed ones
-       included. A road whose combinations are mostly duplicates of one
-       accepted track filled the window with killed entries, which pushed the
-       accepted track out after ``WINDOW_DEPTH`` fits. A later duplicate with
-       a lower chi-square than the killed entries was then sent.
+     - The requirement keeps the last eight accepted tracks, but the window
+       counted every fitted track. At depth 8, track A (chi-square 10) is
+       followed by a road with eight hits in layer 0, whose eight fits all
+       match each other, so seven of them lose. Those eight entries pushed A
+       out, and a later duplicate A2 of A (chi-square 20) was sent as well.
      - medium
      - The window counts only accepted tracks. A losing newcomer is
        discarded, and a beaten older entry is removed and its slot freed. The
        outcome follows the arrival order (section 7).
-     - ``+test=directed`` case ``triple`` and the reference model's unit
-       tests
-     - open
+     - ``+test=directed`` case ``depth`` (its last event: A, sixteen
+       discarded duplicates, then A2), case ``triple``, and the reference
+       model's unit tests
+     - passed at depth 16 and 8
    * - R3
-     - ``aclk`` is made from ``clk`` outside the block, so the two reach the
-       pins with some skew. The crossing paths were timed as if both clocks
-       arrived together, and the hold checks on their common edge had no
-       allowance for that skew.
+     - ``clk`` and ``aclk`` enter on separate pins and their crossings have no
+       synchronizer. With both edges taken as equal at the pins and 50 ps of
+       hold uncertainty, a crossing such as acknowledge or read data could be
+       left with zero hold slack, and 150 ps of clock skew in the chip would
+       break it at any frequency. The Liberty view does not show these inner
+       paths, so both levels could sign off while AXI accesses fail.
      - medium
-     - The chip keeps the skew at the pins within 100 ps (integration notes,
-       section 1), and the SDC adds 100 ps to the setup and hold uncertainty
-       of the paths between the clocks (section 8).
+     - The chip keeps the skew between the two clock pins within 100 ps
+       (integration notes, section 1), and the SDC adds 100 ps to the setup
+       and hold uncertainty of the paths between the clocks in both
+       directions (section 8).
      - sign-off timing of the paths between ``clk`` and ``aclk`` at both
        corners
-     - open
+     - open until the full sign-off run
