@@ -178,6 +178,28 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [snake $aclk_units]
 
+# A scan output shows its last flip-flop in functional mode too, so each
+# chain ends on the nearest flip-flop with a real reset. Otherwise the port
+# would stay unknown after reset.
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL"} { return 0 }
+    set source [source_of $pin]
+    if {$source eq "" || [string match *dbBTerm* $source]} { return [expr {$source ne ""}] }
+    expr {![string match sg13g2_tie* [[[$source getInst] getMaster] getName]]}
+}
+
+set chains [lmap names $chains {
+    set last [llength $names]
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+        set name [lindex $names $index]
+        if {$name in $seconds || [dict exists $second_of $name]} continue
+        if {[has_reset [lindex [dict get $flops $name] 0]]} break
+    }
+    if {$index < 0} { error "a chain has no flip-flop with a reset to end on" }
+    concat [lreplace $names $index $index] [list [lindex $names $index]]
+}]
+
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
