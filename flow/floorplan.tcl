@@ -169,7 +169,10 @@ set fitter_gap [expr {max(150.0, 2 * $lane_largest / ($bank_w / 4 * $lane_densit
 set channel_min 80.0
 set gap_min 60.0
 set side_min 200.0
-set core_h_min [expr {max(5 * $store_h + 3 * $channel_min, $map_h + 2 * $bank_h + $fitter_gap + 2 * $gap_min)}]
+# Back-to-back stores keep two rows apart, because their Metal2 and n-well
+# edges break the spacing rules where they touch.
+set back_gap [expr {2 * $row_h}]
+set core_h_min [expr {max(5 * $store_h + 3 * $channel_min + 2 * $back_gap, $map_h + 2 * $bank_h + $fitter_gap + 2 * $gap_min)}]
 set core_w_min [expr {$store_w + $bank_w + 2 * $side_min}]
 set core_h_min [expr {max($core_h_min, $core_w_min / 1.5)}]
 
@@ -227,13 +230,13 @@ puts $report [format "%-48s %-32s %9s %9s %s" instance master x_um y_um orientat
 # upper store of a pair facing south and the lower one north. The fifth
 # store faces the channel at the south edge. Stores 1 and 2, and 3 and 4,
 # stand back to back. The whole spare height goes to the channels.
-set channel [expr {($core_h - 5 * $store_h) / 3}]
+set channel [expr {($core_h - 5 * $store_h - 2 * $back_gap) / 3}]
 set store_x $core_llx
 set store_y [list \
     [expr {$core_ury - $store_h}] \
-    [expr {$core_lly + 2 * $channel + 3 * $store_h}] \
-    [expr {$core_lly + 2 * $channel + 2 * $store_h}] \
-    [expr {$core_lly + $channel + $store_h}] \
+    [expr {$core_lly + 2 * $channel + 3 * $store_h + 2 * $back_gap}] \
+    [expr {$core_lly + 2 * $channel + 2 * $store_h + $back_gap}] \
+    [expr {$core_lly + $channel + $store_h + $back_gap}] \
     [expr {$core_lly + $channel}]]
 foreach inst $stores y $store_y side {south north south north south} {
     place_sram $inst $store_x $y $side
