@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include tools/equivalence.mk
@@ -17,13 +18,13 @@ include scripts/scan_shift.mk
 SIGNOFF_CONFIG := signoff/zaratite.toml
 SIGNOFF_DIR    := build/signoff
 
-.PHONY: all test ci cases cases-check model-test signoff-quick signoff-early signoff
+.PHONY: all test ci cases cases-check model-test signoff-quick signoff-early signoff final-checks
 
 # ----------------------------------------------------------------------------
 # Everything from committed files
 # ----------------------------------------------------------------------------
 
-all: cases-check model-test bench-all bench-alt place layout_picture check_floorplan check_fanout
+all: cases-check model-test bench-all bench-alt place layout_picture layout final-checks
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -56,8 +57,23 @@ signoff-quick:
 signoff-early: $(DATABASE_detail_place)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/06_detail_place.def --out $(SIGNOFF_DIR)/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
+# The project's own checks on the final routed database and netlist
+FINAL_NETLIST := $(FLOW_DIR)/final.v
+
+final-checks: $(FINAL_DB)
+	FANOUT_DB=$(FINAL_DB) $(PNR) scripts/fanout_check.tcl
+	python3 scripts/fit_latency.py $(FINAL_NETLIST) --limit 20
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --flow flow
+	$(MAKE) reset_xcheck RESET_XCHECK_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan_shift SCAN_SHIFT_DATABASE=$(FINAL_DB)
+
+# Everything from a clean checkout to GDS, then the sign-off command and
+# the own checks. Failures of the command are the next work.
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full; \
+	status=$$?; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
