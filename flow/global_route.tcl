@@ -124,11 +124,12 @@ puts $report [format "\n%-36s %d" "antenna violations left" $antenna_count]
 # The incremental routes report no congestion, so the design is routed once
 # more from the start for the guides and the overflow that detailed routing
 # gets. A last route that still overflows is repeated with the cuts on
-# Metal2 and Metal3 eased by 0.05 at a time, down to the 0.50 and 0.35 that
-# the placer planned with. After the repairs, single tracks of overflow
-# were seen at macro corners.
+# Metal2 and Metal3 eased by 0.05 at a time, down to 0.40 and 0.25. After
+# the repairs, single tracks of overflow were seen at macro corners and, once
+# the stores stood apart, in a pin channel where a clock leaf crosses the
+# write path, each on an edge that still had free tracks.
 route -allow_congestion -congestion_report_file $congestion_file
-while {$overflow != 0 && $metal2_cut > 0.505} {
+while {$overflow != 0 && $metal2_cut > 0.405} {
     set metal2_cut [expr {$metal2_cut - 0.05}]
     set metal3_cut [expr {$metal3_cut - 0.05}]
     set_global_routing_layer_adjustment Metal2 $metal2_cut
