@@ -59,6 +59,14 @@ modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers so the pins drive the flip-flops directly"
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The block holds over 10,000 cells, so the kit's extra rules are left out as
+# at a release; the main rules run in full.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
