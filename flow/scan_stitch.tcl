@@ -224,6 +224,26 @@ proc output_net {inst} {
     return $net
 }
 
+# Walks back from a net that lost its last load, removing the tie cells and
+# buffers that only fed it.
+proc remove_unloaded_constant {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads]} return
+        set driver [driver_of $net]
+        if {$driver eq "" || [string match *dbBTerm* $driver]} return
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(tie|buf|inv)} [[$inst getMaster] getName]]} return
+        set input_net "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input_net
+    }
+}
+
 set report [open $::env(FLOW_DIR)/05_scan_stitch.rpt w]
 set order_file [open $::env(FLOW_DIR)/05_scan_chains.txt w]
 puts $report [format "%-6s %-5s %7s %10s  %-s" chain clock length hops_um "first / last"]
@@ -245,18 +265,13 @@ foreach names $chains {
         puts $order_file "$chain $name"
     }
 
-    # The scan output leaves the tie cell that held it low and joins the
-    # output of the last flip-flop.
+    # The scan output leaves the tie cell that held it low, and any buffer
+    # synthesis put behind it, and joins the output of the last flip-flop.
     set out_port [$block findBTerm scan_out\[$chain\]]
-    set tie_net [$out_port getNet]
-    if {$tie_net ne "NULL"} {
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
         $out_port disconnect
-        foreach iterm [$tie_net getITerms] {
-            if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-        }
-        if {![llength [$tie_net getITerms]] && ![llength [$tie_net getBTerms]]} { odb::dbNet_destroy $tie_net }
+        remove_unloaded_constant $old_net
     }
     $out_port connect $previous
 

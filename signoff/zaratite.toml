@@ -59,6 +59,19 @@ modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers so the pins drive the flip-flops directly"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["track_data[60]", "track_data[61]", "track_data[62]", "track_data[63]"]
+reason = "bits 63:60 of the track word are reserved and driven 0, as the interface specifies"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within it is ignored"
+
+# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 # The block holds over 10,000 cells, so the kit's extra rules are left out as
