@@ -86,3 +86,11 @@ test: ci
 # hold the stitched chains and the placed design.
 ci: model-test cases-check signoff-quick place check_flow check_floorplan check_fanout fit_latency \
     signoff-early equivalence
+
+# ----------------------------------------------------------------------------
+# Committed picture of the routed block (doc/layout.png)
+# ----------------------------------------------------------------------------
+
+readme-picture: $(FINAL_DB) flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
+	    openroad -exit -no_init flow/final_picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1

@@ -18,7 +18,7 @@ read_def $::env(PICTURE_DEF)
 
 # Signal and clock wires over the cells and macros. The supply grid and
 # the fill cells would cover them.
-save_image -width 1600 \
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     -display_option {{Instances/Physical/Fill cell} false} \

@@ -28,6 +28,7 @@ PIN_EDGES = [
 ]
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+FILLER = re.compile(r"^sg13g2_(fill|decap)")
 CHANNEL_MIN = 80.0
 UTILIZATION_TARGET = 53.0
 
@@ -126,8 +127,11 @@ def read_def(path):
         connections = []
         layers = set()
         index = 2
+        routing = False
         while index < len(words):
-            if words[index] == "(" and words[index + 3] == ")":
+            # Wire coordinates after "+ ROUTED" look like connections
+            routing = routing or words[index] == "+"
+            if not routing and words[index] == "(" and words[index + 3] == ")":
                 connections.append((words[index + 1], words[index + 2]))
                 index += 4
                 continue
@@ -233,7 +237,8 @@ def main():
     core = tuple(core_box)
     core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
     area = sum(masters[entry["master"]]["size"][0] * masters[entry["master"]]["size"][1]
-               for entry in design["components"].values() if entry["master"] in masters)
+               for entry in design["components"].values()
+               if entry["master"] in masters and not FILLER.match(entry["master"]))
     utilization = 100.0 * area / core_area
     report.item("utilization", abs(utilization - UTILIZATION_TARGET) <= arguments.band,
                 "%.1f%% of %.0f x %.0f um (target %.0f +- %.0f)" % (
