@@ -176,16 +176,19 @@ set core_h_min [expr {max(5 * $store_h + 3 * $channel_min + 2 * $back_gap, $map_
 set core_w_min [expr {$store_w + $bank_w + 2 * $side_min}]
 set core_h_min [expr {max($core_h_min, $core_w_min / 1.5)}]
 
-# A 3:2 die whose core holds cells and macros at 53 percent. The core stands
-# a row inside the die, so that the pins and their first wires clear the
-# rows.
-set utilization 0.53
+# The outline was frozen with the RTL: a 3:2 die whose core holds the frozen
+# netlist's cells, at their scan area, and the macros at 53 percent. The
+# core stands a row inside the die, so that the pins and their first wires
+# clear the rows. A netlist that would need more than 56 percent of this
+# core, or an arrangement that no longer fits, stops the flow.
 set core_margin 3.84
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_h [expr {(5 * $core_margin + sqrt($core_margin ** 2 + 6 * $core_area)) / 3}]
-set die_h [expr {max($die_h, $core_h_min + 2 * $core_margin + $row_h)}]
-set die_h [expr {ceil($die_h / 0.42) * 0.42}]
+set die_h 1510.74
 set die_w [expr {1.5 * $die_h}]
+set needed_area [expr {($cell_area + $macro_area) / 0.56}]
+set needed_h [expr {(5 * $core_margin + sqrt($core_margin ** 2 + 6 * $needed_area)) / 3}]
+if {$needed_h > $die_h || $core_h_min + 2 * $core_margin + $row_h > $die_h} {
+    error "the netlist needs a die of [format %.2f $needed_h] um height, over the frozen $die_h um"
+}
 
 set core_llx $core_margin
 set core_lly [expr {$row_h}]
