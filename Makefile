@@ -52,7 +52,7 @@ cases-check:
 # ----------------------------------------------------------------------------
 
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/quick
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/quick
 
 signoff-early: $(DATABASE_detail_place)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/06_detail_place.def --out $(SIGNOFF_DIR)/early

@@ -31,7 +31,7 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the reference model's tests, checks the generated cases, runs the
-sign-off command's lock, design, bench and mutant checks, the layout flow
+sign-off command's lock, design, bench, coverage and mutant checks, the layout flow
 through detailed placement with the floorplan, fanout, flow and latency
 checks, the sign-off command's early check on the placed design, and the
 equivalence of the stitched netlist with the RTL. `make` rebuilds every
