@@ -66,7 +66,10 @@
       "+test=axi",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=protocol",
+      "+test=random +seed=3",
+      "+test=core_reset +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

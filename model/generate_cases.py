@@ -987,6 +987,77 @@ def depth_case():
 
 
 # ----------------------------------------------------------------------------
+# sweep
+# ----------------------------------------------------------------------------
+CANCEL_SETS = range(40, 48)
+SWEEP_EVENTS = 6
+
+
+# Each lane weighs two close coordinates with large coefficients of opposite
+# sign, so the accumulator swings far from zero within a fit and ends near it.
+# The chi lanes pair two silicon coordinates, or seed phi with curvature.
+def cancel_set_lanes(rng):
+    banks = []
+    for bank in range(2):
+        lanes = zero_lanes()
+        for lane in range(3):
+            if bank == 0:
+                pair = rng.sample(range(6), 2)
+            elif lane < 2:
+                pair = rng.sample(range(model.SILICON_LAYERS), 2)
+            else:
+                pair = [4, 5]
+            weight = rng.choice((-1, 1)) * rng.randint(12000, 32767)
+            for step in range(6):
+                lanes[lane][step] = rng.randint(-3, 3)
+            lanes[lane][pair[0]] = weight
+            lanes[lane][pair[1]] = -weight - rng.randint(-2, 2)
+            lanes[lane][6] = rng.randint(-64, 63)
+        banks.append(lanes)
+    return banks
+
+
+def sweep_case():
+    rng = random.Random(1212)
+    tables = random_tables(rng)
+    for constant_set in CANCEL_SETS:
+        tables.set_constants(constant_set, *cancel_set_lanes(rng), rng)
+    case = Case("sweep",
+                "every superstrip of every layer holds a hit in each event of both halves, "
+                "with constants that cancel within a fit so chi-squares stay small",
+                tables)
+
+    allocator = RoadAllocator(rng)
+    for number in range(SWEEP_EVENTS):
+        event = Event()
+        allocator.fresh_superstrips()
+        for road in range(model.SUPERSTRIPS):
+            road_id = allocator.road_id()
+            superstrips = allocator.superstrip_set()
+            tables.set_road(road_id, 1, rng.choice(CANCEL_SETS), superstrips)
+            event.roads.append(road_id)
+            base = rng.randint(-1800, 1800)
+            for layer in range(model.SILICON_LAYERS):
+                event.add(layer, superstrips[layer], silicon_hit(base + rng.randint(-4, 4), rng.getrandbits(4)))
+            for index in range(rng.choice((1, 1, 2))):
+                value = (base >> 4) + rng.randint(-1, 1)
+                event.add(model.SEED_LAYER, superstrips[model.SEED_LAYER], seed_hit(value, value + rng.randint(-1, 1)))
+        event.interleave(rng)
+        case.events.append(event)
+
+    case.evaluate()
+    for number, event in enumerate(case.events):
+        for layer in range(model.LAYERS):
+            used = set(entry[0] for entry in event.hits[layer])
+            require(len(used) == model.SUPERSTRIPS, "sweep event %d leaves a superstrip of layer %d empty"
+                    % (number, layer))
+    chi_squares = [track["chi_square"] for result in case.results for track in decoded_tracks(result)]
+    require(len(chi_squares) >= SWEEP_EVENTS * model.SUPERSTRIPS, "sweep lost tracks")
+    require(max(chi_squares) < model.CHI_SQUARE_MAX, "sweep has a saturated chi-square")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def all_cases():
@@ -1004,6 +1075,7 @@ def all_cases():
                     "expected2_d16.hex hold every event fitted with the second set", reload=True),
         ties_case(),
         depth_case(),
+        sweep_case(),
     ]
 
 

@@ -1604,6 +1604,11 @@ module zaratite_tb;
     set_stalls(0, 0);
     run_case("depth", 4000);
 
+    // Every superstrip in both halves, with chi-squares kept off saturation
+    set_stalls(20, 20);
+    track_mode = TRACK_RANDOM;
+    run_case("sweep", 4000);
+
     // Drops and parity errors, each error bit cleared on its own
     set_stalls(10, 10);
     track_mode = TRACK_RANDOM;
