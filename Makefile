@@ -88,9 +88,11 @@ ci: model-test cases-check signoff-quick place check_flow check_floorplan check_
     signoff-early equivalence
 
 # ----------------------------------------------------------------------------
-# Committed picture of the routed block (doc/layout.png)
+# Committed pictures of the routed and the placed block
 # ----------------------------------------------------------------------------
 
-readme-picture: $(FINAL_DB) flow/final_picture.tcl
+readme-picture: $(FINAL_DB) $(DATABASE_detail_place) flow/final_picture.tcl flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
 	    openroad -exit -no_init flow/final_picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/06_detail_place.def PICTURE_PNG=runs/placed.png PICTURE_WIDTH=800 \
+	    openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/placed_picture.log 2>&1

@@ -14,7 +14,7 @@ read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins only: the supply rails and signal wires would hide
 # the placement.
-save_image -width 1600 \
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] \
     -display_option {{Nets/Signal} false} \
     -display_option {{Nets/Clock} false} \
     -display_option {{Nets/Power} false} \
