@@ -49,8 +49,11 @@ Open, with the reason:
 - The IR drop is fed at the block's own pins, so the chip's grid above them is
   not in the figure. The kit's extra DRC rules and density rules were not run,
   and the SRAMs are black boxes to DRC and LVS.
-- Synthesis infers clock gates only where a register bank's enable is shared
-  widely, so the occupancy counters keep enable multiplexers rather than gates.
+- Not every register bank with an enable is gated. The block has 38 clock
+  gates (32 in the RTL, on the window slots, the fitter's coordinate copies
+  and the transport register, and 6 inferred by synthesis). Synthesis leaves
+  enable multiplexers on small banks, such as the 4-bit occupancy counters,
+  where a gate would cost more area and clock-tree depth than it saves.
 - The window's outcome for chains of matching tracks follows their arrival
   order, as the specification states (section 7).
 - An AXI access accepted on the same `aclk` edge at which a core reset is
