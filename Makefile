@@ -84,8 +84,12 @@ test: ci
 # The flow goes through scan stitching and detailed placement, which take
 # seconds more than global placement, so the floorplan and scan check can
 # hold the stitched chains and the placed design.
-ci: model-test cases-check signoff-quick place check_flow check_floorplan check_fanout fit_latency \
-    signoff-early equivalence
+CI_STEPS := model-test cases-check signoff-quick place check_flow check_floorplan check_fanout fit_latency \
+            signoff-early equivalence
+
+# Make stops at the first step that fails, so reaching the end means all passed
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Committed pictures of the routed and the placed block
