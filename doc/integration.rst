@@ -80,7 +80,10 @@ the rest.
 5 Hand-off views
 ================
 
-The views below are built by ``make`` from a clean checkout of the project.
+The views below are built by ``make layout`` from a clean checkout of the
+project, into ``build/flow/zaratite.gds`` and ``build/flow/handoff/``. Each
+Liberty view is written in a session with only its own corner loaded, from
+constraints without the driving cells of the ports.
 
 =====================  ============================================
 View                   Content
