@@ -86,8 +86,8 @@ The findings on the first plan are listed below.
        control register in each lane, kept through synthesis (section 5).
      - the fitter fanout script on the placed database, and again on the
        final routed database
-     - placed: 17 sink pins at most after ``fit_valid`` was relieved
-       (it drove 68 at first); routed: see runs/
+     - passed: 17 sink pins at most on the placed and the final routed
+       database, after ``fit_valid`` was relieved (it drove 68 at first)
    * - 6
      - With one seed, A (hits a b c d, chi-square 10), B (a b e f, 30) and C
        (a b c f, 20) gave {A} in the order A, B, C, but {A, B} in the order
@@ -123,7 +123,8 @@ The findings on the first plan are listed below.
        at the slow corner, and the rest is repaired with delay cells
        (section 13).
      - SRAM input hold slack at both corners from the first routed run
-     - open until that run
+     - passed: +0.203 ns at the slow corner and +0.090 ns at the fast
+       corner, with the SRAM clocks 0.86 to 0.88 ns early (run 03 flow)
    * - 9
      - A core reset in mid-event emptied the road FIFO and the halves while
        the neighbours went on. The tail of event N's road list was paired with
@@ -207,4 +208,4 @@ The revised plan was reviewed again. Its three cases are listed below.
        directions (section 8).
      - sign-off timing of the paths between ``clk`` and ``aclk`` at both
        corners
-     - open until the full sign-off run
+     - passed in the full sign-off run (run 04)
