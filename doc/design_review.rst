@@ -124,7 +124,8 @@ The findings on the first plan are listed below.
        (section 13).
      - SRAM input hold slack at both corners from the first routed run
      - passed: +0.203 ns at the slow corner and +0.090 ns at the fast
-       corner, with the SRAM clocks 0.86 to 0.88 ns early (run 03 flow)
+       corner, with the SRAM clocks 0.86 to 0.88 ns early, in the flow report
+       of the signed-off layout (run 04)
    * - 9
      - A core reset in mid-event emptied the road FIFO and the halves while
        the neighbours went on. The tail of event N's road list was paired with
