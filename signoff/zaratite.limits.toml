@@ -1,7 +1,7 @@
 # Zaratite-SVT block limits, from the specification's targets
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # ceiling: twice the planned 31,000
+cells = 55000                      # ceiling: twice the 27,400 synthesized at WINDOW_DEPTH 16
 
 # Clocks by mode
 [[timing.clock]]
@@ -76,3 +76,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_cycles_per_fit"
 max = 7.0
+
+# Outline frozen with the RTL: 2266.11 x 1510.74 um, 3:2, 53.1% of the core
+[[goal]]
+figure = "die_area_um2"
+min = 3420000
+max = 3427000
