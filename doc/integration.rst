@@ -2,34 +2,72 @@
 Zaratite-SVT Integration Notes
 ==============================
 
-Each trigger chip carries one ``zaratite`` block, which serves one phi
-sector. It is a flat hard macro in IHP SG13G2. Its hit streams come from the
-link receivers on the west edge, its roads from the associative-memory readout
-on the north edge, and its tracks go to the track serializer on the east edge.
-The AXI4-Lite port, the clocks, the resets and the test ports are on the south
-edge. The ports, registers and port budgets are specified in the interface
-specification (doc/interface.rst).
+Each of the 24 trigger chips carries one ``zaratite`` block, which serves one
+phi sector. The block is a flat hard macro in IHP SG13G2 with eight SRAM
+macros. It takes the five hit streams of the link receivers on its west edge
+and the roads of the associative-memory readout on its north edge, and sends
+its tracks to the track serializer on its east edge. The AXI4-Lite port, the
+two clocks, the two resets and the test ports are on the south edge. The
+ports, word formats and registers are specified in the interface
+specification.
+
+The measured tables in these notes are generated from the hand-off views and
+the report of the last full sign-off run. Each table names the run that made
+it, as listed in the run summary.
 
 
 1 Clocks
 ========
 
-``clk`` runs at 120.24 MHz (8.317 ns). ``aclk`` runs at 60.12 MHz and must be
-derived from ``clk`` by the chip, rising with every second rising edge of
-``clk``. At the block pins ``aclk`` may arrive at most 100 ps earlier or later
-than ``clk``. The timing of the paths between the two clocks allows for that
-skew and no more. In scan shift both clocks run at 25 MHz (40 ns).
+``clk`` is the core clock and ``aclk`` the clock of the AXI4-Lite port. The
+chip derives ``aclk`` from ``clk`` so that it rises with every second rising
+edge of ``clk``. The two clocks are synchronous, and the paths between them
+are timed inside the block with no synchronizer. The requirements at the block
+pins are listed below.
+
+=========================================  ======================================
+Parameter                                  Value
+=========================================  ======================================
+``clk`` period, functional mode            8.317 ns (120.24 MHz)
+``aclk`` period, functional mode           16.634 ns (60.12 MHz)
+``aclk`` rising edge against ``clk``       at most 100 ps earlier or later
+Uncertainty of each clock in the block     250 ps for setup, 50 ps for hold
+Uncertainty between ``clk`` and ``aclk``   350 ps for setup, 150 ps for hold
+Both clocks in scan shift                  40 ns (25 MHz)
+=========================================  ======================================
+
+The 100 ps limit holds at the block pins at both corners. The block's
+constraints add this skew to the uncertainty of every path between the two
+clocks, and allow for no more. The jitter of the chip's clocks at the pins
+must fit in the uncertainty of each clock.
 
 Both clocks must run while a reset is asserted, because the resets are
-synchronized inside the block.
+synchronized inside the block (section 2).
+
+1.1 Insertion delay
+-------------------
+
+The chip balances its clock tree against the mean arrival at the registers of
+each clock. The SRAM clock pins are fed from an early branch near the clock
+root, so that the SRAM inputs meet their hold time (specification, section
+13), and they take no part in this balance. The insertion delays of ``clk``
+and ``aclk`` inside the block differ. That difference is timed inside the
+block and is not part of the 100 ps limit, which applies at the pins.
+
+.. include:: generated/clock_insertion.rst
+
+The figures assume an ideal edge at the clock pins. A slower edge from the
+chip's last buffer adds to them.
 
 
 2 Resets
 ========
 
 ``rst_n`` resets the core and ``aresetn`` the AXI4-Lite side. Both are active
-low and may be asserted and released asynchronously. The chip must hold them
-for at least the minimum lengths below.
+low and may be asserted and released at any time, without regard to the
+clocks. Each pin passes through a two-stage synchronizer of its own clock, so
+the internal reset asserts and deasserts just after an edge of that clock. The
+chip must hold each reset for at least the minimum length listed below.
 
 ===========  =================  ========
 Reset        Minimum length     Duration
@@ -38,84 +76,207 @@ Reset        Minimum length     Duration
 ``aresetn``  4 ``aclk`` cycles  66.5 ns
 ===========  =================  ========
 
-A core reset alone restarts the event sequence. The block keeps the map and
-constant tables but clears the run bit. The neighbours must therefore restart
-each hit stream and the road port at an event boundary, with the next event at
-parity 0, and software must set the run bit again. A road list that is paired
-with the wrong event's hits is detected only through its parity
-(STATUS.road_parity_error), so a shift by two events goes unseen.
+A pin held low for four cycles is sampled low on at least three edges, which
+clears every pipeline and handshake behind it and lets the other clock domain
+see the reset (specification, section 9). The outputs during each reset and
+the state after it are listed below.
 
-An AXI4-Lite reset alone leaves the core running, and the response of an
-access in flight can be lost. ``aresetn`` must therefore also reset the
-AXI4-Lite master and interconnect, which would otherwise wait for that
-response.
+===========  ==========================================  ==================================================
+Reset        Outputs held at 0                           State after the reset
+===========  ==========================================  ==================================================
+``rst_n``    ``hitL_ready``, ``road_ready``,             core registers, CONTROL, STATUS and counters at
+             ``track_valid``, and the AXI4-Lite          their reset values, words held in the block lost,
+             readies                                     SRAM tables kept
+``aresetn``  AXI4-Lite readies, ``axi_bvalid``,          core running with its registers unchanged, the
+             ``axi_rvalid``                              response of an access in flight lost
+===========  ==========================================  ==================================================
 
+A core reset alone restarts the event sequence. The next word on each hit
+stream and on the road port starts an event of parity 0, so the neighbours
+must restart each hit stream and the road port at an event boundary. The run
+bit is clear after the reset, and software must set it again before roads are
+screened. A road list paired with the wrong event's hits is detected only
+through its parity (STATUS.road_parity_error), so a shift by two events goes
+unseen. An AXI4-Lite access held when the core reset starts is performed after
+it.
+
+An AXI reset alone leaves the core running, and the response of an access in
+flight can be lost. ``aresetn`` must therefore also reset the AXI4-Lite master
+and interconnect, which would otherwise wait for that response.
+
+After either reset, a transfer offered from the first cycle after the reset
+pin rises is accepted within six edges of the port's clock, provided the
+logic behind the port has room. The outcome of each reset in each phase of an
+AXI4-Lite access is given in the interface specification, section 7.
 ``test_mode`` must be held at 0 in functional operation.
 
 
-3 Port timing
+3 Placement and pins
+====================
+
+The block is placed in orientation R0 (N), so that each port group faces its
+neighbour as listed below. Another orientation moves the groups to other
+edges, and the longer wires on the chip then take from the port budgets of
+section 5. ``L`` runs from 0 to 4.
+
+===============  ==============================================  ========  =====  ============================
+Group            Ports                                           Clock     Edge   Neighbour
+===============  ==============================================  ========  =====  ============================
+hit0 to hit4     ``hitL_valid``, ``hitL_ready``,                 ``clk``   west   link receivers
+                 ``hitL_word[22:0]``
+road             ``road_valid``, ``road_ready``,                 ``clk``   north  associative-memory readout
+                 ``road_id[8:0]``, ``road_end``
+track            ``track_valid``, ``track_ready``,               ``clk``   east   track serializer
+                 ``track_data[63:0]``
+axi              ``axi_*``, AXI4-Lite without PROT signals       ``aclk``  south  AXI4-Lite interconnect
+clocks           ``clk``, ``aclk``                                         south  chip clock tree
+resets           ``rst_n``, ``aresetn``                          none      south  chip reset logic
+test and scan    ``test_mode``, ``scan_en``, ``scan_in[7:0]``,   ``clk``,  south  tester
+                 ``scan_out[7:0]``                               ``aclk``
+===============  ==============================================  ========  =====  ============================
+
+Every signal pin is a rectangle on the die edge, and the chip's wire meets it
+from outside the outline on the pin's own layer.
+
+.. include:: generated/pin_table.rst
+
+The abstract LEF blocks Metal1 to TopMetal1 over the whole outline. No wire of
+the chip may therefore enter the block below TopMetal2, which is left to the
+chip (section 4).
+
+
+4 Supply pins and routing above the block
+=========================================
+
+The block has one supply pair, VDD and VSS, and no other supply pin. The SRAM
+array supply is joined to VDD inside the block. The supply pins are the
+TopMetal1 straps of the block's grid, which run north to south over its whole
+height.
+
+.. include:: generated/supply_pins.rst
+
+The chip connects its grid to these straps from TopMetal2, whose preferred
+direction is horizontal, with a TopVia2 array wherever one of its straps
+crosses a block strap of the same net. Every strap must be connected. The
+block's IR drop (section 6) is computed with every strap fed as an ideal
+supply, so the drop along a strap between the chip's vias is part of the
+chip's share. TopMetal2 above the block belongs to the chip, for its grid and
+for signals that cross the block.
+
+
+5 Port timing
 =============
 
-The port budgets of the interface specification, section 3, are the delays
-that the chip may use outside the block, counted from the mean arrival of the
-clock at the block's registers. They hold with each input driven by
-``sg13g2_buf_4`` and each output loaded with 20 fF, and the chip must not
-drive the pins more weakly or load them more heavily. All outputs come from
-flip-flops. The road inputs go straight into flip-flops, because the road
-port's budget leaves under 3 ns inside the block (specification, section
-11.2).
+The port budgets of the interface specification, section 3, are listed below.
+Each budget is the delay that the chip may use outside the block, counted
+from the mean arrival of the port's clock at the block's registers (section
+1.1). The same budget applies to inputs (input delay) and outputs (output
+delay), and the minimum delay outside the block is 0 ns for every port.
+
+=====================  ======================================  ======  ========  =============
+Interface              Ports                                   Clock   Budget    Share
+=====================  ======================================  ======  ========  =============
+hit streams            ``hit*``                                clk     3.743 ns  45% of clk
+road                   ``road_*``                              clk     5.41 ns   65% of clk
+track                  ``track_*``                             clk     3.33 ns   40% of clk
+AXI4-Lite              ``axi_*``                               aclk    8.317 ns  50% of aclk
+scan, ``func`` mode    ``scan_in``, ``scan_en``, ``scan_out``  clk     4.159 ns  50% of clk
+all ports, ``shift``   all                                     both    20.0 ns   50% of 40 ns
+=====================  ======================================  ======  ========  =============
+
+The scan ports of chain 7 are timed against ``aclk``. The budgets hold with
+each input driven by ``sg13g2_buf_4`` and each output loaded with 20 fF. The
+chip must not drive the pins more weakly or load them more heavily. All
+outputs come from flip-flops. The road inputs go straight into flip-flops,
+because the road port's budget leaves under 3 ns inside the block
+(specification, section 11.2). ``rst_n`` and ``aresetn`` are asynchronous and
+``test_mode`` is static, so none of the three has a budget.
+
+The Liberty views carry these budgets as setup, hold and clock-to-output
+times at the pins.
+
+.. include:: generated/liberty_timing.rst
 
 
-4 Power
-=======
+6 Power and IR drop
+===================
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS). The chip
-connects its grid to them from TopMetal2, which the block leaves free. Inside
-the block signals use Metal1 to Metal5. The static IR drop within the block is
-at most 3% on each rail. This 3% is the block's share of the chip's IR-drop
-budget, so the drop of the chip's grid down to the TopMetal1 pins must fit in
-the rest.
+The static IR drop within the block must stay within 3% on each rail. This 3%
+is the block's share of the chip's IR-drop budget, because the drops of the
+chip's grid and of the block add. The drop of the chip's grid down to the
+block's TopMetal1 pins must fit in the rest of the chip's budget.
+
+.. include:: generated/power_rails.rst
 
 
-5 Hand-off views
+7 Scan and test
+===============
+
+Every flip-flop is a scan flip-flop. The block has eight scan chains, each
+from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold the ``clk``
+registers, balanced in length, and chain 7 the ``aclk`` registers, so each
+chain has one clock and none needs a lock-up latch. The chains were stitched
+by location in the layout, and their order can be traced in the netlist.
+
+.. include:: generated/scan_chains.rst
+
+The settings of the test ports in each mode are listed below.
+
+==========  =============  ===========  ========================  ========================
+Mode        ``test_mode``  ``scan_en``  ``clk`` and ``aclk``      ``rst_n`` and ``aresetn``
+==========  =============  ===========  ========================  ========================
+functional  0              0            8.317 ns and 16.634 ns    as in section 2
+shift       1              1            40 ns (25 MHz), in phase  held high
+capture     1              0            40 ns (25 MHz), in phase  held high
+==========  =============  ===========  ========================  ========================
+
+With ``test_mode`` at 1 the reset pins reach the registers directly,
+bypassing the synchronizers, so that the tester controls the resets. The shift
+constraints leave ``scan_en`` free, so that both shift and capture are timed
+at 40 ns. Register banks with an enable are gated by ``sg13g2_slgcp_1``
+clock gates with ``scan_en`` on their SCE input, so that the gated registers
+shift.
+
+The SRAM wrappers hold the macros' MEN, REN and WEN inputs off while
+``scan_en`` is high, so that shifting neither reads nor corrupts the memories.
+The BIST ports of all eight macros are tied inside the block as listed below,
+so the memories have no BIST access at the pins.
+
+=========================  =====  ======================================
+Macro                      Count  Tied inputs
+=========================  =====  ======================================
+hit store, 2P 512x32       5      ``A_BIST_*`` and ``B_BIST_*`` to 0
+road map, 1P 512x32        1      ``A_BIST_*`` to 0
+constant bank, 1P 512x64   2      ``A_BIST_*`` to 0
+=========================  =====  ======================================
+
+With BIST_EN at 0 each macro takes its functional inputs. The map and constant
+banks can be written and read back over AXI4-Lite while ``run`` is 0 and
+``idle`` is 1 (interface specification, section 5). The hit stores are
+reached only through the data path.
+
+
+8 Hand-off views
 ================
 
-The views below are built by ``make layout`` from a clean checkout of the
+The hand-off views are built by ``make layout`` from a clean checkout of the
 project, into ``build/flow/zaratite.gds`` and ``build/flow/handoff/``. Each
 Liberty view is written in a session with only its own corner loaded, from
-constraints without the driving cells of the ports.
+constraints without the driving cells of the ports. The netlist has the scan
+chains stitched, and the SPEF and Liberty views cover both corners.
 
-=====================  ============================================
-View                   Content
-=====================  ============================================
-GDS                    full layout, SRAM macros merged
-Abstract LEF           outline, pins, obstructions, supply straps
-Liberty, slow corner   1.08 V, 125 C
-Liberty, fast corner   1.32 V, -40 C
-Netlist                gate-level Verilog with scan chains stitched
-SPEF                   parasitics of the routed block
-SDC                    constraints for ``func`` and ``shift``
-=====================  ============================================
+.. include:: generated/manifest.rst
 
 
-6 Scan
-======
+9 Checks left to the chip
+=========================
 
-The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
-Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``aclk``. To shift, the
-chip sets ``test_mode`` and ``scan_en`` to 1 and runs both clocks at 40 ns,
-holding both reset pins high. With ``test_mode`` at 1 the reset pins reach the
-registers directly, bypassing the synchronizers. The chain lengths are listed
-below.
+The block's sign-off leaves the checks below to the chip.
 
-=====  ======  ==============
-Chain  Clock   Flip-flops
-=====  ======  ==============
-0-6    clk     to be measured
-7      aclk    to be measured
-=====  ======  ==============
-
-The SRAM macros are disabled while ``scan_en`` is high, and their BIST ports
-are tied off inside the block. The map and constant banks can be written and
-read back over AXI4-Lite, and the hit stores are reached only through the data
-path.
+- DRC ran the kit's main rules only. The kit's extra rules and its density
+  rules were not run, as at a release of a block of this size, so the chip's
+  full DRC, fill and density checks must cover the block.
+- The SRAM macros are black boxes to the block's DRC and LVS. The chip's
+  checks must take them with the kit's own views.
+- The IR drop is fed at the block's pins as ideal supplies, so the drop of the
+  chip's grid above them is not in the block's figure (section 6).
