@@ -99,27 +99,39 @@ gds: $(FINAL_GDS)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_INPUTS := flow/handoff.tcl constraints/zaratite_func.sdc $(FINAL_DB)
+HANDOFF_WORK   := $(FLOW_DIR)/handoff_work
+HANDOFF_INPUTS := flow/handoff.tcl scripts/lef_antenna.py constraints/zaratite_func.sdc $(FINAL_DB)
 
 $(STAMPS)/handoff.md5: $(HANDOFF_INPUTS) FORCE
 	$(call stamp,$(HANDOFF_INPUTS),threads=$(NUM_THREADS) $(PNR))
 
 # Each corner's timing model is written in a session that has only that
 # corner loaded. The last run writes the abstract and gathers the netlist,
-# parasitics and constraints.
+# parasitics and constraints. The abstract's antenna areas are then checked
+# against the routed DEF, or added where the layout tool left them out. Logs
+# and model constraints that earlier runs left among the views are removed.
 $(HANDOFF_DIR)/zaratite.lef: $(STAMPS)/handoff.md5
 	@echo "handoff: $(HANDOFF_DIR)"
-	@mkdir -p $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@rm -f $(HANDOFF_DIR)/*.log $(HANDOFF_DIR)/model_*.sdc
 	@start=$$(date +%s); \
 	for corner in slow fast; do \
-	    HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	        || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	    HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
 	done; \
-	$(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }; \
+	$(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }; \
+	python3 scripts/lef_antenna.py --def $(FLOW_DIR)/final.def --lef $(HANDOFF_WORK)/zaratite_abstract.lef \
+	    --out $@ > $(HANDOFF_WORK)/antenna.log 2>&1 \
+	    || { rm -f $@; tail -20 $(HANDOFF_WORK)/antenna.log; exit 1; }; \
 	echo "handoff: $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/handoff.time
 
-handoff: $(HANDOFF_DIR)/zaratite.lef
+# The GDS is the one that the gds target merges.
+$(HANDOFF_DIR)/zaratite.gds: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+handoff: $(HANDOFF_DIR)/zaratite.lef $(HANDOFF_DIR)/zaratite.gds
 
 # ----------------------------------------------------------------------------
 # Picture and timing sign-off of the layout

@@ -3,11 +3,13 @@
 # ============================================================================
 #
 # Run once for each corner with HANDOFF_CORNER set, which writes that
-# corner's timing model, and once without it for the other views.
+# corner's timing model, and once without it for the other views. Helper
+# files stay in the work folder, so the hand-off folder holds views alone.
 
 set flow_dir    $::env(FLOW_DIR)
 set handoff_dir $flow_dir/handoff
-file mkdir $handoff_dir
+set work_dir    $flow_dir/handoff_work
+file mkdir $handoff_dir $work_dir
 set_thread_count $::env(NUM_THREADS)
 
 if {[info exists ::env(HANDOFF_CORNER)]} {
@@ -35,7 +37,7 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
     set channel [open constraints/zaratite_func.sdc]
     set constraints [regsub -all -line {^\s*set_driving_cell\s.*$} [read $channel] {}]
     close $channel
-    set model_sdc $handoff_dir/model_$corner.sdc
+    set model_sdc $work_dir/model_$corner.sdc
     set channel [open $model_sdc w]
     puts $channel $constraints
     close $channel
@@ -53,8 +55,9 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
     read_db $flow_dir/final.odb
 
     # Every layer that the block uses is blocked over the whole die, so the
-    # chip routes over it on TopMetal2 alone.
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/zaratite.lef
+    # chip routes over it on TopMetal2 alone. The pins' antenna areas are
+    # checked against the routed nets before the abstract is handed off.
+    write_abstract_lef -bloat_occupied_layers $work_dir/zaratite_abstract.lef
 
     file copy -force $flow_dir/final.v $handoff_dir/zaratite.v
     foreach corner {slow fast} {
