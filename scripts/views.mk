@@ -7,13 +7,14 @@ include flow/flow.mk
 include flow/backend.mk
 endif
 
-.PHONY: check_views check_views_bad
+.PHONY: check_views check_views_bad manifest manifest_bad
 
 VIEWS_DIR   ?= $(HANDOFF_DIR)
 VIEWS_WORK  ?= build/checks/check_views
 VIEWS_SDC   ?= constraints/zaratite_func.sdc
 VIEWS_RUN   ?=
 VIEWS_TABLE := doc/generated/liberty_timing.rst
+MANIFEST    := doc/generated/manifest.rst
 
 # ----------------------------------------------------------------------------
 # Read-back of the abstract and the Liberty views
@@ -65,3 +66,28 @@ check_views_bad: handoff scripts/check_views.tcl scripts/check_views.py scripts/
 	@cat $(VIEWS_WORK)/bad/antenna.log
 	@grep -q "FAIL  $(VIEWS_BAD_ANTENNA):" $(VIEWS_WORK)/bad/antenna.log
 	@echo "check_views_bad: the moved pin, the missing arcs and the wrong antenna area were refused"
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+
+manifest: handoff scripts/manifest.py
+	@mkdir -p $(dir $(MANIFEST))
+	python3 scripts/manifest.py --dir $(VIEWS_DIR) --out $(MANIFEST) --run "$(VIEWS_RUN)"
+
+# A copy of the folder without the fast Liberty view and with a log in its
+# place must fail on both.
+manifest_bad: handoff scripts/manifest.py
+	@rm -rf $(VIEWS_WORK)/manifest_bad
+	@mkdir -p $(VIEWS_WORK)/manifest_bad/handoff
+	@for view in $(VIEWS_DIR)/*; do ln -s $$(realpath $$view) $(VIEWS_WORK)/manifest_bad/handoff/; done
+	@rm $(VIEWS_WORK)/manifest_bad/handoff/zaratite_fast.lib
+	@touch $(VIEWS_WORK)/manifest_bad/handoff/fast.log
+	@if python3 scripts/manifest.py --dir $(VIEWS_WORK)/manifest_bad/handoff \
+	    --out $(VIEWS_WORK)/manifest_bad/manifest.rst > $(VIEWS_WORK)/manifest_bad/manifest.log; then \
+	    echo "manifest_bad: the incomplete folder passed"; exit 1; \
+	fi
+	@cat $(VIEWS_WORK)/manifest_bad/manifest.log
+	@grep -q "zaratite_fast.lib is missing" $(VIEWS_WORK)/manifest_bad/manifest.log
+	@grep -q "fast.log in .* is not a view" $(VIEWS_WORK)/manifest_bad/manifest.log
+	@echo "manifest_bad: the incomplete folder was refused"
