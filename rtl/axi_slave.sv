@@ -5,6 +5,7 @@
 module axi_slave (
   input  logic        aclk,
   input  logic        areset_n,
+  input  logic        scan_enable,
   input  logic        core_reset_active,
   input  logic        awvalid,
   output logic        awready,
@@ -70,7 +71,6 @@ module axi_slave (
       rvalid  <= 1'b0;
       bresp   <= 2'b00;
       rresp   <= 2'b00;
-      rdata   <= '0;
     end else begin
       case (state)
         WAIT_RELEASE: begin
@@ -117,7 +117,6 @@ module axi_slave (
             end else begin
               rvalid <= 1'b1;
               rresp  <= response;
-              rdata  <= response_data;
             end
           end
         end
@@ -143,16 +142,47 @@ module axi_slave (
 
   // These hold still through an AXI reset so that an access the core has
   // already started completes with the values it was given.
-  always_ff @(posedge aclk) begin
-    if (write_taken) begin
-      request_write   <= 1'b1;
-      request_address <= awaddr;
-      request_data    <= wdata;
-      request_strobe  <= wstrb;
-    end else if (read_taken) begin
-      request_write   <= 1'b0;
-      request_address <= araddr;
+  logic read_data_clock;
+  logic address_clock;
+  logic write_data_clock;
+
+  clock_gate read_data_gate (
+    .clock       (aclk),
+    .enable      (state == REQUEST && acknowledge && !request_write),
+    .test_enable (scan_enable),
+    .gated_clock (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock or negedge areset_n) begin
+    if (!areset_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= response_data;
     end
+  end
+
+  clock_gate address_gate (
+    .clock       (aclk),
+    .enable      (write_taken || read_taken),
+    .test_enable (scan_enable),
+    .gated_clock (address_clock)
+  );
+
+  clock_gate write_data_gate (
+    .clock       (aclk),
+    .enable      (write_taken),
+    .test_enable (scan_enable),
+    .gated_clock (write_data_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    request_write   <= write_taken;
+    request_address <= write_taken ? awaddr : araddr;
+  end
+
+  always_ff @(posedge write_data_clock) begin
+    request_data   <= wdata;
+    request_strobe <= wstrb;
   end
 
   // ==========================================================================

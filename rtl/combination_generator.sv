@@ -7,6 +7,7 @@ module combination_generator #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_enable,
   input  logic        run,
 
   input  logic        fifo_valid,
@@ -112,17 +113,30 @@ module combination_generator #(
   logic [2:0] lookup_half;
   logic [2:0] lookup_parity;
 
+  logic map_address_clock;
+
+  clock_gate map_address_gate (
+    .clock       (clk),
+    .enable      (road_pop),
+    .test_enable (scan_enable),
+    .gated_clock (map_address_clock)
+  );
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      lookup_valid     <= 3'b000;
-      map_read_enable  <= 1'b0;
-      map_read_address <= 9'd0;
+      lookup_valid    <= 3'b000;
+      map_read_enable <= 1'b0;
     end else begin
       lookup_valid    <= {lookup_valid[1:0], road_pop};
       map_read_enable <= road_pop & ~fifo_road_end;
-      if (road_pop) begin
-        map_read_address <= fifo_road_id;
-      end
+    end
+  end
+
+  always_ff @(posedge map_address_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      map_read_address <= 9'd0;
+    end else begin
+      map_read_address <= fifo_road_id;
     end
   end
 
@@ -234,14 +248,34 @@ module combination_generator #(
 
   // The tail entry is written whenever it is free and only taken by a push.
   // This keeps the count compare of the decision off the entry enables.
-  always_ff @(posedge clk) begin
-    if (queue_count != 3'(QUEUE_DEPTH)) begin
-      queue_end[queue_tail] <= decide_end;
-      queue_set[queue_tail] <= decide_set;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic       entry_clock;
+    logic       stored_end;
+    logic [5:0] stored_set;
+    logic [4:0] stored_superstrip [LAYERS];
+    logic [2:0] stored_last       [LAYERS];
+
+    clock_gate u_gate (
+      .clock       (clk),
+      .enable      (queue_count != 3'(QUEUE_DEPTH) && queue_tail == 2'(entry)),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored_end <= decide_end;
+      stored_set <= decide_set;
       for (int layer = 0; layer < LAYERS; layer++) begin
-        queue_superstrip[queue_tail][layer] <= decide_superstrip[layer];
-        queue_last[queue_tail][layer]       <= 3'(decide_count[layer] - 4'd1);
+        stored_superstrip[layer] <= decide_superstrip[layer];
+        stored_last[layer]       <= 3'(decide_count[layer] - 4'd1);
       end
+    end
+
+    assign queue_end[entry] = stored_end;
+    assign queue_set[entry] = stored_set;
+    for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
+      assign queue_superstrip[entry][layer] = stored_superstrip[layer];
+      assign queue_last[entry][layer]       = stored_last[layer];
     end
   end
 
@@ -366,23 +400,37 @@ module combination_generator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (road_load) begin
-      active_set <= queue_set[queue_head];
-      for (int layer = 0; layer < LAYERS; layer++) begin
-        active_superstrip[layer] <= queue_superstrip[queue_head][layer];
-        active_last[layer]       <= queue_last[queue_head][layer];
-        slot[layer]              <= 3'd0;
-      end
-    end else if (fire) begin
-      for (int layer = 0; layer < LAYERS; layer++) begin
-        if (slot_carry[layer]) begin
-          if (slot_at_last[layer]) begin
-            slot[layer] <= 3'd0;
-          end else begin
-            slot[layer] <= slot[layer] + 3'd1;
-          end
-        end
+  logic road_clock;
+  logic slot_clock;
+
+  clock_gate road_gate (
+    .clock       (clk),
+    .enable      (road_load),
+    .test_enable (scan_enable),
+    .gated_clock (road_clock)
+  );
+
+  clock_gate slot_gate (
+    .clock       (clk),
+    .enable      (road_load || fire),
+    .test_enable (scan_enable),
+    .gated_clock (slot_clock)
+  );
+
+  always_ff @(posedge road_clock) begin
+    active_set <= queue_set[queue_head];
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      active_superstrip[layer] <= queue_superstrip[queue_head][layer];
+      active_last[layer]       <= queue_last[queue_head][layer];
+    end
+  end
+
+  always_ff @(posedge slot_clock) begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (road_load || (slot_carry[layer] && slot_at_last[layer])) begin
+        slot[layer] <= 3'd0;
+      end else if (slot_carry[layer]) begin
+        slot[layer] <= slot[layer] + 3'd1;
       end
     end
   end
@@ -393,26 +441,39 @@ module combination_generator #(
 
   logic [8:0] issue_store_address [LAYERS];
 
+  logic issue_clock;
+
+  clock_gate issue_gate (
+    .clock       (clk),
+    .enable      (fire),
+    .test_enable (scan_enable),
+    .gated_clock (issue_clock)
+  );
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       issue_valid  <= 1'b0;
       issue_end    <= 1'b0;
       issue_parity <= 1'b0;
-      issue_set    <= 6'd0;
-      for (int layer = 0; layer < LAYERS; layer++) begin
-        issue_store_address[layer] <= 9'd0;
-      end
     end else begin
       issue_valid <= fire;
       issue_end   <= end_fire;
       if (fire || end_fire) begin
         issue_parity <= generator_half;
       end
-      if (fire) begin
-        issue_set <= active_set;
-        for (int layer = 0; layer < LAYERS; layer++) begin
-          issue_store_address[layer] <= {generator_half, active_superstrip[layer], slot[layer]};
-        end
+    end
+  end
+
+  always_ff @(posedge issue_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      issue_set <= 6'd0;
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        issue_store_address[layer] <= 9'd0;
+      end
+    end else begin
+      issue_set <= active_set;
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        issue_store_address[layer] <= {generator_half, active_superstrip[layer], slot[layer]};
       end
     end
   end
@@ -446,12 +507,21 @@ module combination_generator #(
   logic [4:0] drain_count;
   logic       generator_busy;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic drain_clock;
+
+  clock_gate drain_gate (
+    .clock       (clk),
+    .enable      (fire || end_fire || drain_count != 5'd0),
+    .test_enable (scan_enable),
+    .gated_clock (drain_clock)
+  );
+
+  always_ff @(posedge drain_clock or negedge reset_n) begin
     if (!reset_n) begin
       drain_count <= 5'd0;
     end else if (fire || end_fire) begin
       drain_count <= 5'(DRAIN_CYCLES);
-    end else if (drain_count != 5'd0) begin
+    end else begin
       drain_count <= drain_count - 5'd1;
     end
   end

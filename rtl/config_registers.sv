@@ -7,6 +7,7 @@ module config_registers #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_enable,
   input  logic        request,
   input  logic        request_write,
   input  logic [15:0] request_address,
@@ -119,10 +120,6 @@ module config_registers #(
       hit_parity_flag   <= 1'b0;
       road_parity_flag  <= 1'b0;
       hit_overflow_flag <= 1'b0;
-      dropped_hits      <= '0;
-      fit_count         <= '0;
-      track_count       <= '0;
-      event_count       <= '0;
     end else begin
       if (control_write) begin
         run <= request_data[0];
@@ -130,10 +127,72 @@ module config_registers #(
       hit_parity_flag   <= (hit_parity_flag & ~status_clear[1]) | (|hit_parity_error);
       road_parity_flag  <= (road_parity_flag & ~status_clear[2]) | road_parity_error;
       hit_overflow_flag <= (hit_overflow_flag & ~status_clear[3]) | (|hit_dropped);
-      dropped_hits      <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
-      fit_count         <= fit_count + 32'(fit_issued);
-      track_count       <= track_count + 32'(track_sent);
-      event_count       <= event_count + 32'(event_sent);
+    end
+  end
+
+  // Counters
+  logic dropped_clock;
+  logic fit_clock;
+  logic track_clock;
+  logic event_clock;
+
+  clock_gate dropped_gate (
+    .clock       (clk),
+    .enable      (|hit_dropped),
+    .test_enable (scan_enable),
+    .gated_clock (dropped_clock)
+  );
+
+  clock_gate fit_gate (
+    .clock       (clk),
+    .enable      (fit_issued),
+    .test_enable (scan_enable),
+    .gated_clock (fit_clock)
+  );
+
+  clock_gate track_gate (
+    .clock       (clk),
+    .enable      (track_sent),
+    .test_enable (scan_enable),
+    .gated_clock (track_clock)
+  );
+
+  clock_gate event_gate (
+    .clock       (clk),
+    .enable      (event_sent),
+    .test_enable (scan_enable),
+    .gated_clock (event_clock)
+  );
+
+  always_ff @(posedge dropped_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      dropped_hits <= '0;
+    end else begin
+      dropped_hits <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
+    end
+  end
+
+  always_ff @(posedge fit_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fit_count <= '0;
+    end else begin
+      fit_count <= fit_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge track_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      track_count <= '0;
+    end else begin
+      track_count <= track_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge event_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      event_count <= '0;
+    end else begin
+      event_count <= event_count + 32'd1;
     end
   end
 
@@ -165,18 +224,40 @@ module config_registers #(
     endcase
   end
 
-  // A request still high after a core reset is served again from IDLE.
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic table_start;
+  logic table_clock;
+
+  assign table_start = (state == IDLE) & request & ~register_hit & table_hit & table_allowed;
+
+  clock_gate table_gate (
+    .clock       (clk),
+    .enable      (table_start),
+    .test_enable (scan_enable),
+    .gated_clock (table_clock)
+  );
+
+  always_ff @(posedge table_clock or negedge reset_n) begin
     if (!reset_n) begin
-      state         <= IDLE;
-      acknowledge   <= 1'b0;
-      response      <= OKAY;
-      table_active  <= 1'b0;
-      table_enable  <= 1'b0;
       table_write   <= 1'b0;
       table_target  <= TARGET_MAP;
       table_address <= '0;
       read_upper    <= 1'b0;
+    end else begin
+      table_write   <= request_write;
+      table_target  <= map_hit ? TARGET_MAP : (const_a_hit ? TARGET_CONST_A : TARGET_CONST_B);
+      table_address <= map_hit ? request_address[10:2] : request_address[11:3];
+      read_upper    <= ~map_hit & request_address[2];
+    end
+  end
+
+  // A request still high after a core reset is served again from IDLE.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state        <= IDLE;
+      acknowledge  <= 1'b0;
+      response     <= OKAY;
+      table_active <= 1'b0;
+      table_enable <= 1'b0;
     end else begin
       table_active <= 1'b0;
       table_enable <= 1'b0;
@@ -197,13 +278,9 @@ module config_registers #(
               acknowledge <= 1'b1;
               response    <= SLVERR;
             end else begin
-              table_active  <= 1'b1;
-              table_enable  <= 1'b1;
-              table_write   <= request_write;
-              table_target  <= map_hit ? TARGET_MAP : (const_a_hit ? TARGET_CONST_A : TARGET_CONST_B);
-              table_address <= map_hit ? request_address[10:2] : request_address[11:3];
-              read_upper    <= ~map_hit & request_address[2];
-              response      <= OKAY;
+              table_active <= 1'b1;
+              table_enable <= 1'b1;
+              response     <= OKAY;
               if (request_write) begin
                 state       <= HOLD;
                 acknowledge <= 1'b1;
@@ -241,21 +318,39 @@ module config_registers #(
     end
   end
 
+  logic request_start;
+  logic response_clock;
+  logic write_clock;
+
+  assign request_start = (state == IDLE) & request;
+
+  clock_gate response_gate (
+    .clock       (clk),
+    .enable      (request_start || state == TABLE_READ_CAPTURE),
+    .test_enable (scan_enable),
+    .gated_clock (response_clock)
+  );
+
+  clock_gate write_gate (
+    .clock       (clk),
+    .enable      (request_start),
+    .test_enable (scan_enable),
+    .gated_clock (write_clock)
+  );
+
   // Read data is zero for writes, errors and every table word not read.
-  always_ff @(posedge clk) begin
-    if (state == IDLE && request) begin
-      response_data <= (register_hit && !request_write) ? register_value : '0;
-    end else if (state == TABLE_READ_CAPTURE) begin
+  always_ff @(posedge response_clock) begin
+    if (state == TABLE_READ_CAPTURE) begin
       response_data <= table_read_value;
+    end else begin
+      response_data <= (register_hit && !request_write) ? register_value : '0;
     end
   end
 
   // Table write data and mask
-  always_ff @(posedge clk) begin
-    if (state == IDLE && request) begin
-      table_write_data <= {request_data, request_data};
-      table_write_mask <= (map_hit || !request_address[2]) ? {32'd0, byte_mask} : {byte_mask, 32'd0};
-    end
+  always_ff @(posedge write_clock) begin
+    table_write_data <= {request_data, request_data};
+    table_write_mask <= (map_hit || !request_address[2]) ? {32'd0, byte_mask} : {byte_mask, 32'd0};
   end
 
   // ==========================================================================

@@ -67,10 +67,19 @@ module fitter (
 
   // The set registers are reset as well, so that the bank addresses are
   // known from reset on.
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic set_clock;
+
+  clock_gate set_gate (
+    .clock       (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_enable),
+    .gated_clock (set_clock)
+  );
+
+  always_ff @(posedge set_clock or negedge reset_n) begin
     if (!reset_n) begin
       set_held <= 6'd0;
-    end else if (issue_valid) begin
+    end else begin
       set_held <= issue_set;
     end
   end

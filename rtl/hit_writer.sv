@@ -11,6 +11,7 @@ module hit_writer #(
 /* verilator lint_on UNUSEDPARAM */
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   input  logic        hit_valid,
   output logic        hit_ready,
@@ -34,8 +35,10 @@ module hit_writer #(
   output logic        hit_dropped
 );
 
-  localparam int SUPERSTRIPS = 32;
-  localparam int SLOTS       = 8;
+  localparam int SUPERSTRIPS  = 32;
+  localparam int SLOTS        = 8;
+  localparam int QUARTERS     = 4;
+  localparam int QUARTER_SIZE = SUPERSTRIPS / QUARTERS;
 
   // --------------------------------------------------------------------------
   // Input register
@@ -59,10 +62,17 @@ module hit_writer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accepted) begin
-      input_word <= hit_word;
-    end
+  logic input_clock;
+
+  clock_gate input_gate (
+    .clock       (clk),
+    .enable      (accepted),
+    .test_enable (scan_enable),
+    .gated_clock (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    input_word <= hit_word;
   end
 
   assign input_end        = input_word[22];
@@ -125,6 +135,8 @@ module hit_writer #(
   assign hit_stored = hit_now & (slot_count != 4'(SLOTS));
 
   // A clear takes a whole half, and a hit writes one counter of the other.
+  // Each half is clocked in quarters of eight counters, so a hit clocks only
+  // the quarter that holds its superstrip.
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       if (clear_valid && clear_half == 1'(half)) begin
@@ -140,20 +152,39 @@ module hit_writer #(
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int half = 0; half < 2; half++) begin
-        for (int superstrip = 0; superstrip < SUPERSTRIPS; superstrip++) begin
-          occupancy[half][superstrip] <= 4'd0;
-        end
-      end
-    end else begin
-      for (int half = 0; half < 2; half++) begin
-        for (int superstrip = 0; superstrip < SUPERSTRIPS; superstrip++) begin
-          if (count_enable[half][superstrip]) begin
-            occupancy[half][superstrip] <= count_value[half];
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_quarter
+      logic       quarter_clock;
+      logic       quarter_enable;
+      logic [3:0] counter [QUARTER_SIZE];
+
+      assign quarter_enable = (clear_valid && clear_half == 1'(half))
+                            || (hit_stored && writer_parity == 1'(half)
+                                && input_superstrip[4:3] == 2'(quarter));
+
+      clock_gate u_gate (
+        .clock       (clk),
+        .enable      (quarter_enable),
+        .test_enable (scan_enable),
+        .gated_clock (quarter_clock)
+      );
+
+      always_ff @(posedge quarter_clock or negedge reset_n) begin
+        if (!reset_n) begin
+          for (int index = 0; index < QUARTER_SIZE; index++) begin
+            counter[index] <= 4'd0;
+          end
+        end else begin
+          for (int index = 0; index < QUARTER_SIZE; index++) begin
+            if (count_enable[half][QUARTER_SIZE * quarter + index]) begin
+              counter[index] <= count_value[half];
+            end
           end
         end
+      end
+
+      for (genvar index = 0; index < QUARTER_SIZE; index++) begin : g_counter
+        assign occupancy[half][QUARTER_SIZE * quarter + index] = counter[index];
       end
     end
   end
@@ -164,17 +195,30 @@ module hit_writer #(
   // Store write
   // --------------------------------------------------------------------------
 
+  logic store_clock;
+
+  clock_gate store_gate (
+    .clock       (clk),
+    .enable      (hit_stored),
+    .test_enable (scan_enable),
+    .gated_clock (store_clock)
+  );
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      store_write_enable  <= 1'b0;
+      store_write_enable <= 1'b0;
+    end else begin
+      store_write_enable <= hit_stored;
+    end
+  end
+
+  always_ff @(posedge store_clock or negedge reset_n) begin
+    if (!reset_n) begin
       store_write_address <= 9'd0;
       store_write_data    <= 16'd0;
     end else begin
-      store_write_enable <= hit_stored;
-      if (hit_stored) begin
-        store_write_address <= {writer_parity, input_superstrip, slot_count[2:0]};
-        store_write_data    <= input_hit;
-      end
+      store_write_address <= {writer_parity, input_superstrip, slot_count[2:0]};
+      store_write_data    <= input_hit;
     end
   end
 

@@ -5,6 +5,7 @@
 module road_input (
   input  logic       clk,
   input  logic       reset_n,
+  input  logic       scan_enable,
   input  logic       road_valid,
   output logic       road_ready,
   input  logic [8:0] road_id,
@@ -64,10 +65,22 @@ module road_input (
 
   assign count_next = count + {3'b000, push} - {3'b000, pop};
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer] <= {pin_road_end, pin_road_id};
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic       entry_clock;
+    logic [9:0] stored;
+
+    clock_gate u_gate (
+      .clock       (clk),
+      .enable      (push && write_pointer == 3'(entry)),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= {pin_road_end, pin_road_id};
     end
+
+    assign storage[entry] = stored;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin

@@ -5,6 +5,7 @@
 module track_output (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_enable,
   input  logic        word_valid,
   output logic        word_ready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -94,22 +95,35 @@ module track_output (
   // Data
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_data <= head_source;
-    end
+  logic head_clock;
+
+  clock_gate head_gate (
+    .clock       (clk),
+    .enable      (head_load),
+    .test_enable (scan_enable),
+    .gated_clock (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_data <= head_source;
   end
 
   // Every pushed word is written at the write pointer, also one that goes
   // straight to the head, so that track_ready stays off these enables. Only
   // the pointer and the count follow buffer_push.
   for (genvar k = 0; k < BUFFERS; k++) begin : g_buffer
+    logic             buffer_clock;
     logic [WIDTH-1:0] stored;
 
-    always_ff @(posedge clk) begin
-      if (push && buffer_write_pointer == 2'(k)) begin
-        stored <= word_data[WIDTH-1:0];
-      end
+    clock_gate u_gate (
+      .clock       (clk),
+      .enable      (push && buffer_write_pointer == 2'(k)),
+      .test_enable (scan_enable),
+      .gated_clock (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock) begin
+      stored <= word_data[WIDTH-1:0];
     end
 
     assign buffer_data[k] = stored;

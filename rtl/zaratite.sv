@@ -147,6 +147,7 @@ module zaratite #(
         ) u_hit_writer (
             .clk                  (clk),
             .reset_n              (core_reset_n),
+            .scan_enable          (scan_en),
             .hit_valid            (hit_valid[layer]),
             .hit_ready            (hit_ready[layer]),
             .hit_word             (hit_word[layer]),
@@ -209,6 +210,7 @@ module zaratite #(
     road_input u_road_input (
         .clk           (clk),
         .reset_n       (core_reset_n),
+        .scan_enable   (scan_en),
         .road_valid    (road_valid),
         .road_ready    (road_ready),
         .road_id       (road_id),
@@ -226,6 +228,7 @@ module zaratite #(
     ) u_combination_generator (
         .clk                  (clk),
         .reset_n              (core_reset_n),
+        .scan_enable          (scan_en),
         .run                  (run),
         .fifo_valid           (fifo_valid),
         .fifo_ready           (fifo_ready),
@@ -413,6 +416,7 @@ module zaratite #(
     track_output u_track_output (
         .clk                  (clk),
         .reset_n              (core_reset_n),
+        .scan_enable          (scan_en),
         .word_valid           (word_valid),
         .word_ready           (word_ready),
         .word_data            (word_data),
@@ -439,6 +443,7 @@ module zaratite #(
     axi_slave u_axi_slave (
         .aclk              (aclk),
         .areset_n          (axi_reset_n),
+        .scan_enable       (scan_en),
         .core_reset_active (core_reset_active),
         .awvalid           (axi_awvalid),
         .awready           (axi_awready),
@@ -472,6 +477,7 @@ module zaratite #(
     ) u_config_registers (
         .clk               (clk),
         .reset_n           (core_reset_n),
+        .scan_enable       (scan_en),
         .request           (request),
         .request_write     (request_write),
         .request_address   (request_address),

@@ -556,16 +556,14 @@ def main():
     for gate in gates:
         units.setdefault(unit_of(register_group(gate)), [0, 0, 0])[2] += 1
 
-    # Ungated groups against the table
+    # Ungated groups against the table. A group counts in the first entry
+    # that matches it, so a wider pattern can follow narrower ones.
     matched = {entry["pattern"]: 0 for entry in entries}
     patterns = [(entry, glob_pattern(entry["pattern"])) for entry in entries]
     for group, count in sorted(ungated.items()):
         hits = [entry for entry, pattern in patterns if pattern.fullmatch(group)]
         if not hits:
             errors.append(f"ungated group {group} ({count} bits) matches no entry")
-        elif len(hits) > 1:
-            names = ", ".join(entry["pattern"] for entry in hits)
-            errors.append(f"ungated group {group} matches more than one entry ({names})")
         else:
             matched[hits[0]["pattern"]] += count
     for entry in entries:
