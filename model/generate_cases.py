@@ -1058,6 +1058,116 @@ def sweep_case():
 
 
 # ----------------------------------------------------------------------------
+# occupancy
+# ----------------------------------------------------------------------------
+OCCUPANCY_EVENTS = 12
+OCCUPANCY_PROBES = 6
+QUARTER = 8
+
+
+# Counter values seen while another counter of the same quarter is written,
+# by (layer, half, superstrip): the moments at which a counter must hold.
+def held_counts(event, half):
+    held = {}
+    for layer in range(model.LAYERS):
+        counts = [0] * model.SUPERSTRIPS
+        for superstrip, hit, parity_error in event.hits[layer]:
+            if counts[superstrip] == model.SLOTS:
+                continue
+            first = superstrip - superstrip % QUARTER
+            for other in range(first, first + QUARTER):
+                if other != superstrip and counts[other] > 0:
+                    held.setdefault((layer, half, other), set()).add(counts[other])
+            counts[superstrip] += 1
+    return held
+
+
+def occupancy_case():
+    rng = random.Random(4242)
+    tables = random_tables(rng)
+    case = Case("occupancy",
+                "every occupancy counter of both halves counts to eight while the other "
+                "counters of its quarter are written, and a road reads each count; "
+                "later slots give lower chi-squares, so a count that changes while "
+                "held changes the surviving track", tables)
+
+    allocator = RoadAllocator(rng)
+    held = {}
+    for number in range(OCCUPANCY_EVENTS):
+        event = Event()
+        start = OCCUPANCY_PROBES * (number // 2)
+        probes = [[(start + index + 5 * layer) % model.SUPERSTRIPS for index in range(OCCUPANCY_PROBES)]
+                  for layer in range(model.LAYERS)]
+        anchors = []
+        for layer in range(model.LAYERS):
+            free = [superstrip for superstrip in range(model.SUPERSTRIPS) if superstrip not in probes[layer]]
+            rng.shuffle(free)
+            anchors.append(free)
+
+        # Each probe superstrip gets eight hits, with falling coordinates, and
+        # every other superstrip of its road one hit
+        roads = []
+        anchor_hits = [[] for layer in range(model.LAYERS)]
+        for layer in range(model.LAYERS):
+            for probe in probes[layer]:
+                superstrips = []
+                for other in range(model.LAYERS):
+                    if other == layer:
+                        superstrips.append(probe)
+                    else:
+                        superstrip = anchors[other].pop()
+                        superstrips.append(superstrip)
+                        value = silicon_hit(rng.randint(0, 3)) if other < model.SILICON_LAYERS \
+                            else seed_hit(rng.randint(0, 255), rng.randint(0, 255))
+                        anchor_hits[other].append((superstrip, value))
+                road_id = allocator.road_id()
+                tables.set_road(road_id, 1, SUM_SET, superstrips)
+                roads.append(road_id)
+        rng.shuffle(roads)
+        event.roads = roads
+
+        # Rounds of one hit to every probe, with the single anchor hits spread
+        # between them, so that each probe holds every count while its quarter
+        # is written
+        # The last chunk holds one anchor of every quarter, written after the
+        # probes' eighth hits.
+        for layer in range(model.LAYERS):
+            rng.shuffle(anchor_hits[layer])
+            last = []
+            rest = []
+            for entry in anchor_hits[layer]:
+                if all(entry[0] // QUARTER != other[0] // QUARTER for other in last):
+                    last.append(entry)
+                else:
+                    rest.append(entry)
+            chunks = [rest[index::model.SLOTS - 1] for index in range(model.SLOTS - 1)] + [last]
+            for slot in range(model.SLOTS):
+                for probe in probes[layer]:
+                    if layer < model.SILICON_LAYERS:
+                        event.add(layer, probe, silicon_hit(model.SLOTS - slot))
+                    else:
+                        event.add(layer, probe, seed_hit(slot, probe))
+                for superstrip, value in chunks[slot]:
+                    event.add(layer, superstrip, value)
+        case.events.append(event)
+        for key, values in held_counts(event, number % 2).items():
+            held.setdefault(key, set()).update(values)
+
+    case.evaluate()
+
+    # Every bit of every counter is held at 0 and at 1 with its quarter open
+    for layer in range(model.LAYERS):
+        for half in range(2):
+            for superstrip in range(model.SUPERSTRIPS):
+                values = held.get((layer, half, superstrip), set())
+                for bit in range(4):
+                    levels = set((value >> bit) & 1 for value in values)
+                    require(levels == {0, 1}, "occupancy: counter %d of layer %d, half %d never holds bit %d "
+                            "at both levels (held %s)" % (superstrip, layer, half, bit, sorted(values)))
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def all_cases():
@@ -1076,6 +1186,7 @@ def all_cases():
         ties_case(),
         depth_case(),
         sweep_case(),
+        occupancy_case(),
     ]
 
 

@@ -1609,6 +1609,11 @@ module zaratite_tb;
     track_mode = TRACK_RANDOM;
     run_case("sweep", 4000);
 
+    // Every occupancy counter counted to eight while its quarter is written
+    set_stalls(0, 0);
+    track_mode = TRACK_ALWAYS;
+    run_case("occupancy", 4000);
+
     // Drops and parity errors, each error bit cleared on its own
     set_stalls(10, 10);
     track_mode = TRACK_RANDOM;
