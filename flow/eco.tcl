@@ -24,13 +24,16 @@ proc slack_table {title} {
     flush $::report
 }
 
+# The block leaves the chip 50 ps of hold at each corner, for the flat
+# timing at the top, whose wires and clock pins differ from the block's own.
+set hold_target 0.05
+
 proc misses {} {
     set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
         + [sta::max_fanout_violation_count]}]
     foreach corner {slow fast} {
-        foreach side {max min} {
-            if {[sta::worst_slack -$side -corner $corner] < 0} { incr count }
-        }
+        if {[sta::worst_slack -max -corner $corner] < 0} { incr count }
+        if {[sta::worst_slack -min -corner $corner] < $::hold_target} { incr count }
     }
     return $count
 }
@@ -67,10 +70,10 @@ if {[misses] == 0} {
     global_route -start_incremental
 
     # The parasitics are extracted as sign-off extracts them, so the hold
-    # margin covers only what the new wires add.
+    # margin above the target covers only what the new wires add.
     repair_design -slew_margin 5 -cap_margin 5
     repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin 0.03
+    repair_timing -hold -hold_margin [expr {$hold_target + 0.03}]
     global_connect
 
     # Cells that kept their master and place are locked while the new and
