@@ -41,11 +41,13 @@ class Cell:
 
 def read_liberty(path, cells):
     text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
-    token = re.compile(r'(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;]*?)\s*;')
+    # A group may take several quoted arguments, as a statetable does, and
+    # only its first names it.
+    token = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;]*?)\s*;')
     groups = []
     for match in token.finditer(text):
         if match.group(1):
-            groups.append((match.group(1), match.group(2)))
+            groups.append((match.group(1), match.group(2).split(",")[0].strip().strip('"').strip()))
             if match.group(1) == "cell":
                 cells[match.group(2)] = Cell()
             continue
