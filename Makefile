@@ -12,19 +12,22 @@ include scripts/check_flow.mk
 include scripts/fit_latency.mk
 include scripts/reset_xcheck.mk
 include scripts/scan_shift.mk
+include scripts/check_gating.mk
+include scripts/views.mk
+include scripts/integration.mk
 
 .DEFAULT_GOAL := all
 
 SIGNOFF_CONFIG := signoff/zaratite.toml
 SIGNOFF_DIR    := build/signoff
 
-.PHONY: all test ci cases cases-check model-test signoff-quick signoff-early signoff final-checks
+.PHONY: all test ci cases cases-check model-test signoff-quick signoff-early signoff final-checks run-tables check_gating_synth
 
 # ----------------------------------------------------------------------------
 # Everything from committed files
 # ----------------------------------------------------------------------------
 
-all: cases-check model-test bench-all bench-alt place layout_picture layout final-checks
+all: cases-check model-test bench-all bench-alt place layout_picture layout manifest final-checks
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -66,14 +69,28 @@ final-checks: $(FINAL_DB)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --flow flow
 	$(MAKE) reset_xcheck RESET_XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan_shift SCAN_SHIFT_DATABASE=$(FINAL_DB)
+	$(MAKE) check_gating GATING_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) check_views
 
 # Everything from a clean checkout to GDS, then the sign-off command and
-# the own checks. Failures of the command are the next work.
+# the own checks. Failures of the command are the next work. The generated
+# tables of the documents are written again from this run, so that a clean
+# work tree afterwards shows that the rebuild gave the committed figures.
+# SIGNOFF_FLAGS takes --release for a release run.
+SIGNOFF_FLAGS ?=
+RUN_NAME      ?= run 05
+
 signoff: layout
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; \
 	status=$$?; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) run-tables || status=1; \
 	exit $$status
+
+run-tables:
+	$(MAKE) manifest VIEWS_RUN="$(RUN_NAME)"
+	$(MAKE) check_views VIEWS_RUN="$(RUN_NAME)"
+	$(MAKE) integration-tables INTEGRATION_RUN="$(RUN_NAME)"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -85,7 +102,10 @@ test: ci
 # seconds more than global placement, so the floorplan and scan check can
 # hold the stitched chains and the placed design.
 CI_STEPS := model-test cases-check signoff-quick place check_flow check_floorplan check_fanout fit_latency \
-            signoff-early equivalence
+            check_gating_synth signoff-early equivalence
+
+check_gating_synth: $(NETLIST)
+	$(MAKE) check_gating GATING_NETLIST=$(NETLIST)
 
 # Make stops at the first step that fails, so reaching the end means all passed
 ci: $(CI_STEPS)
