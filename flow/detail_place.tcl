@@ -25,8 +25,23 @@ slack_table "after scan stitching"
 # Ports and electrical repair
 # ----------------------------------------------------------------------------
 
-# Every port that switches gets a buffer of its own at the pin.
+# Every port that switches gets a buffer of its own at the pin. The port
+# buffers are kept through every later repair, which would otherwise take out
+# a buffer in front of a reset synchronizer to gain setup.
 buffer_ports -inputs -outputs
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts $::report [format "%-36s %d" "port buffers kept" $port_buffers]
 
 # A tenth of each slew and load limit stays in hand for the routed wires.
 repair_design -slew_margin 10 -cap_margin 10
