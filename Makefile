@@ -15,6 +15,7 @@ include scripts/scan_shift.mk
 include scripts/check_gating.mk
 include scripts/views.mk
 include scripts/integration.mk
+include scripts/worst_paths.mk
 
 .DEFAULT_GOAL := all
 
@@ -70,7 +71,7 @@ final-checks: $(FINAL_DB)
 	$(MAKE) reset_xcheck RESET_XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan_shift SCAN_SHIFT_DATABASE=$(FINAL_DB)
 	$(MAKE) check_gating GATING_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) check_views
+	$(MAKE) check_views VIEWS_RUN="$(RUN_NAME)"
 
 # Everything from a clean checkout to GDS, then the sign-off command and
 # the own checks. Failures of the command are the next work. The generated
@@ -91,6 +92,7 @@ run-tables:
 	$(MAKE) manifest VIEWS_RUN="$(RUN_NAME)"
 	$(MAKE) check_views VIEWS_RUN="$(RUN_NAME)"
 	$(MAKE) integration-tables INTEGRATION_RUN="$(RUN_NAME)"
+	$(MAKE) worst-paths WORST_PATHS_RUN="$(RUN_NAME)"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

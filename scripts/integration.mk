@@ -11,7 +11,7 @@ endif
 INTEGRATION_RUN      ?= run 04
 INTEGRATION_FLOW_DIR ?= build/flow
 INTEGRATION_REPORT   ?= build/signoff/full/report.json
-INTEGRATION_DIR      ?= build/h_notes
+INTEGRATION_DIR      ?= build/checks/integration
 INTEGRATION_DOC_DIR  ?= doc/generated
 INTEGRATION_SDC      := constraints/zaratite_func.sdc
 INTEGRATION_SCRIPTS  := scripts/integration_tables.py scripts/integration_clocks.tcl

@@ -11,6 +11,7 @@ endif
 # The run name is required, because the summary names the run it comes from.
 WORST_PATHS_FLOW    ?= $(or $(FLOW_DIR),build/flow)
 WORST_PATHS_DIR     ?= build/checks/worst_paths
+WORST_PATHS_SPEF    ?= build/signoff/full/parasitics
 WORST_PATHS_RST     ?= runs/worst_paths.rst
 WORST_PATHS_RUN     ?=
 WORST_PATHS_THREADS := 4
@@ -20,7 +21,7 @@ worst-paths worst-paths_bad: NUM_THREADS = $(WORST_PATHS_THREADS)
 
 # $(call worst_paths_session,CORNER,MODE,FOLDER,GROUPS,FLOW): one corner and mode
 define worst_paths_session
-	WORST_PATHS_FLOW=$(5) WORST_PATHS_DIR=$(3) WORST_PATHS_CORNER=$(1) WORST_PATHS_MODE=$(2) \
+	WORST_PATHS_FLOW=$(5) WORST_PATHS_SPEF_DIR=$(WORST_PATHS_SPEF) WORST_PATHS_DIR=$(3) WORST_PATHS_CORNER=$(1) WORST_PATHS_MODE=$(2) \
 	    WORST_PATHS_GROUPS=$(4) NUM_THREADS=$(WORST_PATHS_THREADS) \
 	    $(PNR) scripts/worst_paths.tcl > $(3)/$(1)_$(2).log 2>&1
 endef

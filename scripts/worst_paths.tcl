@@ -231,8 +231,11 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
     foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
         read_liberty [need_file $kit/sg13g2_sram/lib/${master}_[string map {m40C m55C} $suffix].lib]
     }
+    # Sign-off's own extraction of the same layout is read where it lies,
+    # because the router's parasitics put setup at the slow corner up to
+    # 0.35 ns worse than sign-off does.
     read_db   [need_file $database]
-    read_spef [need_file $flow_dir/final_$corner.spef]
+    read_spef [need_file $::env(WORST_PATHS_SPEF_DIR)/$suffix.spef]
 
     # The constraints must carry the derates, because every slack here would
     # be optimistic without them. A constraint that matches nothing stops the
@@ -566,12 +569,12 @@ $title
 [string repeat = [string length $title]]
 
 [wrap "The worst path of each timing group of the routed block of $run is listed
-below, from its final database and the router's extracted parasitics. Each
+below, from its final database and the parasitics that sign-off extracted
+from it. Each
 corner is timed in a session of its own, with only that corner's libraries
 loaded, the mode's constraints, propagated clocks and the $derate derates that
 the constraints set. Setup is timed at the slow corner (1.08 V, 125 C) and
-hold at the fast corner (1.32 V, -40 C). Sign-off extracts its own
-parasitics, so its slacks can differ from these."]
+hold at the fast corner (1.32 V, -40 C)."]
 
 [wrap "Depth counts the cells between the launching register or input port and
 the capturing register or output port, without the clock network and the
