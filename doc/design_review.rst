@@ -210,3 +210,77 @@ The revised plan was reviewed again. Its three cases are listed below.
      - sign-off timing of the paths between ``clk`` and ``aclk`` at both
        corners
      - passed in the full sign-off run (run 04)
+
+
+3 Findings on the implementation
+================================
+
+The findings on the routed block of run 04, held against the requirements,
+and their answers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - I1
+     - The requirements ask for clock gating throughout, but 38 gates served
+       2,812 of 6,781 registers (41.5%). The 1,280 occupancy counter bits saw
+       every clock edge, although a hit changes one counter of the writing
+       half and a clear one half. The hit input, store write, FIFO, queue,
+       issue, output, counter, response and AXI4-Lite request registers kept
+       enable multiplexers.
+     - high
+     - Every register group that does not load on every cycle is clocked
+       through a gate shared by the group, in the RTL behind the
+       ``clock_gate`` wrapper, with ``scan_en`` on its test enable. The
+       occupancy counters have a gate per layer, half and quarter of the
+       superstrips. What stays ungated is listed by group with its reason
+       (sections 8.1 and 8.2).
+     - ``scripts/check_gating.py`` on the synthesized netlist in CI and on
+       the final netlist in ``make final-checks``, with its bad inputs
+       (``make check_gating_bad``); bench, coverage, mutants and equivalence
+       in the sign-off run; run 05 (114 gates, 5,304 registers, 78.2%;
+       power 32.89 to 18.09 mW)
+     - passed
+   * - I2
+     - The run records gave slack figures but no path, so a reader could not
+       tell what limited the setup slack at the slow corner or the hold slack
+       at the fast corner.
+     - medium
+     - The worst setup path of each timing group at the slow corner and the
+       worst hold path at the fast corner are reported from the final
+       database with sign-off's parasitics, with start, end, slack, depth and
+       the largest stage, and the record names the next step on the worst
+       group.
+     - ``make worst-paths`` (``runs/worst_paths.rst``) and the record of
+       run 05
+     - passed
+   * - I3
+     - The integration notes left the scan chain lengths to be measured and
+       gave no pin table, supply pin shapes, insertion delays or power per
+       rail.
+     - medium
+     - Generated tables from the final views and the sign-off report give the
+       pins by port group, the TopMetal1 supply pins, the chain lengths, the
+       insertion delay of each clock at both corners and the power and IR
+       drop by rail, each naming its run.
+     - ``make integration-tables`` with its bad inputs
+       (``make integration-tables_bad``); doc/integration.rst
+     - passed
+   * - I4
+     - The planned 31,000 cells overstated the design, whose fitter needed
+       8,674 cells against 12,500, so the cell limit of twice the plan gave
+       no bound on the design as built.
+     - low
+     - The planned size is corrected to about 27,400 cells at
+       ``WINDOW_DEPTH`` 16, with no function added or cut, and the cell limit
+       to 55,000. The frozen outline is a sign-off goal on the die area
+       (section 11.1).
+     - sign-off checks size and goals, run 05
+     - passed

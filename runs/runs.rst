@@ -3,8 +3,8 @@ Run summary
 =============
 
 Each run that decided something is listed below with its commit. WNS and
-hold are at the slow corner in functional mode (hold at the fast corner for
-run 04), from the flow's own timing unless the stage says sign-off. Area is
+hold are at the slow corner in functional mode (hold at the fast corner from
+run 04 on), from the flow's own timing unless the stage says sign-off. Area is
 the standard-cell area without fill.
 
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
@@ -14,6 +14,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 02   fca1bff   detailed placement     +0.704    0        -0.644      n/a       n/a    n/a          02_first_placement.rst
 03   586bfd2   routed, GDS            +0.680    0        +0.089      0         0      734,720      03_first_route.rst
 04   ff6a8dc   sign-off, PASS         +1.085    0        +0.103      0         0      734,937      04_signoff.rst
+05   a4ecea2   gated, sign-off, PASS  +0.659    0        +0.126      0         0      728,728      05_gated_signoff.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which

@@ -1,15 +1,15 @@
 name,figure,value
 zaratite,bench_cycles_per_fit,7
-zaratite,cell_area_um2,734937
+zaratite,cell_area_um2,728728
 zaratite,core_area_um2,3.38909e+06
 zaratite,die_area_um2,3.4235e+06
 zaratite,excepted_endpoints,3886
 zaratite,exceptions,6
-zaratite,hold_slack_ns,0.102931
+zaratite,hold_slack_ns,0.12611
 zaratite,max_delays_ns,44.951
 zaratite,period_ns,8.317
-zaratite,power_mw,32.8943
-zaratite,setup_slack_ns,1.08475
-zaratite,synth_cells,27411
-zaratite,timed_endpoints,39135
-zaratite,wire_length_um,2.21158e+06
+zaratite,power_mw,18.0883
+zaratite,setup_slack_ns,0.65931
+zaratite,synth_cells,25152
+zaratite,timed_endpoints,39363
+zaratite,wire_length_um,2.16155e+06

@@ -12,48 +12,59 @@ tracks before they leave on the 64-bit track port. The specification is in
 
 ![Routed block](doc/layout.png)
 
-The routed block passed the full sign-off run (SIGNOFF PASS, run 04 in
-[runs/](runs/runs.rst)) at commit ff6a8dc, with the RTL frozen at commit
-fca1bff. Nothing stands open in `signoff/pending`. The figures below are from
-that run unless another run is named.
+The routed block passed the full sign-off run (SIGNOFF PASS, run 05 in
+[runs/](runs/runs.rst)) with the layout of commit a4ecea2, built from the RTL
+of commit c23c2e5, which gates every register group that does not load on
+every cycle. Nothing stands open in `signoff/pending`. The figures below are
+from that run unless another run is named.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.317 ns, setup at slow 1.08 V 125 C with 5% OCV and 250 ps | setup slack +1.085 ns (func), +13.41 ns (shift) | sign-off, run 04 |
-| hold | slow and fast corners, 50 ps | +0.257 ns slow, +0.103 ns fast | sign-off, run 04 |
-| AXI4-Lite clock | 16.634 ns, synchronous | met in both modes, with 100 ps more uncertainty on crossings | sign-off, run 04 |
-| port budgets | road 65%, hits 45%, tracks 40%, AXI half period | met, port register skew 0.093 ns | sign-off, run 04 |
-| throughput | 7.0 cycles per fit | 7.000 at WINDOW_DEPTH 16 and 8 | bench workload |
-| fit latency | at most 20 cycles | 17 cycles on the final netlist | `make final-checks` |
-| fitter fanout | at most 24 sink pins | 17 on the final database | `make final-checks` |
-| outline | 3:2, 53% at RTL freeze | 2266.11 x 1510.74 um die, 53.1% at freeze, 55.1% routed | floorplan, run 04 |
-| cells | about 31,000 | 27,419 synthesized at WINDOW_DEPTH 16, 39,721 placed | run 01, run 04 |
-| static IR drop | within 3% per rail | 0.125% (fed at the block's TopMetal1 pins) | sign-off, run 04 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | check_floorplan |
-| DRC, LVS | clean | 0 markers (main rules), LVS pass | sign-off, run 04 |
-| power | | 32.9 mW on the workload at 8.317 ns | sign-off, run 04 |
+| core clock | 8.317 ns, setup at slow 1.08 V 125 C with 5% OCV and 250 ps | setup slack +0.659 ns (func), +12.99 ns (shift) | sign-off, run 05 |
+| hold | slow and fast corners, 50 ps | +0.325 ns slow, +0.126 ns fast | sign-off, run 05 |
+| AXI4-Lite clock | 16.634 ns, synchronous | met in both modes, with 100 ps more uncertainty on crossings | sign-off, run 05 |
+| port budgets | road 65%, hits 45%, tracks 40%, AXI half period | met at both corners | sign-off, run 05 |
+| throughput | 7.0 cycles per fit | 7.000 at WINDOW_DEPTH 16 and 8 | bench workload, run 05 |
+| fit latency | at most 20 cycles | 17 cycles on the final netlist | `make final-checks`, run 05 |
+| fitter fanout | at most 24 sink pins | 19 on the final database | `make final-checks`, run 05 |
+| outline | 3:2, 53% at RTL freeze | 2266.11 x 1510.74 um die (3,423,503 um2), 53.1% at freeze, 54.9% routed | sign-off goal, run 05 |
+| cells | about 27,400 (corrected from 31,000), at most 55,000 | 25,152 synthesized, 38,978 placed | sign-off, run 05 |
+| clock gating | throughout | 114 gates, 5,304 of 6,781 registers (78.2%); the rest listed by group in the specification, section 8.2 | `make final-checks`, run 05 |
+| scan | full scan | 8 chains, 6,781 flip-flops, shift simulated through every chain | `make final-checks`, run 05 |
+| static IR drop | within 3% per rail | 0.086% (fed at the block's TopMetal1 pins) | sign-off, run 05 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | check_floorplan, run 05 |
+| DRC, LVS | clean | 0 markers (main rules), LVS pass | sign-off, run 05 |
+| power | | 18.09 mW on the workload (clock 5.68 mW) | sign-off, run 05 |
+
+The planned size was corrected after the RTL freeze: the customer's estimate
+was 31,000 cells, but the fitter needed 8,674 cells against the 12,500
+planned, and no function was added or cut (specification, section 11.1).
 
 ## What is closed and what is open
 
-Closed: the specification, reference model, protocol models, RTL, testbench
-(12 runs, 99.4% of lines and 98.0% of branches, 29 of 30 and 16 of 20 mutants
-caught), constraints, the flow from synthesis to GDS with its ECO stage, the
-hand-off views, and the full sign-off run.
+Closed: the specification, reference model, protocol models, RTL with clock
+gating throughout, testbench (12 runs, 99.4% of lines and 97.9% of branches,
+30 of 30 and 16 of 20 mutants caught), constraints, the flow from synthesis
+to GDS with its ECO stage, the hand-off views with their read-back check, the
+integration notes, the worst paths by group, and the full sign-off run.
 
 Open, with the reason:
 
-- The five mutants that survive cannot be seen at the ports within the
-  specification (run 04 lists them).
+- The four control mutants that survive cannot be seen at the ports within
+  the specification (run 05 lists them).
 - The IR drop is fed at the block's own pins, so the chip's grid above them is
   not in the figure. The kit's extra DRC rules and density rules were not run,
   and the SRAMs are black boxes to DRC and LVS.
-- Not every register bank with an enable is gated. The block has 38 clock
-  gates (32 in the RTL, on the window slots, the fitter's coordinate copies
-  and the transport register, and 6 inferred by synthesis). Synthesis leaves
-  enable multiplexers on small banks, such as the 4-bit occupancy counters,
-  where a gate would cost more area and clock-tree depth than it saves.
+- 1,477 registers stay on the free clocks: pipeline registers that load on
+  every cycle, synchronizers and groups of fewer than four bits (listed in the
+  specification, section 8.2).
+- The project's own path report times the fit lane's accumulate path 0.38 ns
+  more pessimistically than sign-off from the same parasitics, and the cause
+  was not found (run 05).
+- Five of 22,751 compare points of the RTL check rest on random cycles, not
+  on a proof.
 - The window's outcome for chains of matching tracks follows their arrival
   order, as the specification states (section 7).
 - An AXI access accepted on the same `aclk` edge at which a core reset is
@@ -67,20 +78,23 @@ The test command, which continuous integration runs, is
 
 It runs the reference model's tests, checks the generated cases, runs the
 sign-off command's lock, design, bench, coverage and mutant checks, the layout
-flow through detailed placement with the floorplan, fanout, flow and latency
-checks, the sign-off command's early check on the placed design, and the
-equivalence of the stitched netlist with the RTL. It takes about five minutes.
+flow through detailed placement with the floorplan, fanout, flow, latency and
+clock gating checks, the sign-off command's early check on the placed design,
+and the equivalence of the stitched netlist with the RTL. It takes about five
+minutes.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make` | rebuilds every result from committed files, to GDS and the hand-off views |
-| `make signoff` | builds to GDS, runs the full sign-off command and the own checks on the final database |
+| `make signoff` | builds to GDS, runs the full sign-off command and the own checks on the final database, and writes the generated tables of the documents again (`SIGNOFF_FLAGS=--release` for a release) |
 | `make layout` | the flow to GDS, hand-off views (`build/flow/handoff/`) and picture |
 | `make bench-all`, `make bench-alt-all` | the twelve bench runs at WINDOW_DEPTH 16 and 8 |
 | `make model` | the protocol models (outside CI) |
-| `make final-checks` | fanout, latency, floorplan, reset and scan shift checks on the final database |
+| `make final-checks` | fanout, latency, floorplan, reset, scan shift, clock gating and view read-back checks on the final database |
+| `make handoff`, `make manifest` | the hand-off views in `build/flow/handoff/` and their list with checksums (doc/generated/manifest.rst) |
+| `make worst-paths`, `make integration-tables` | the worst path of each timing group (runs/worst_paths.rst) and the measured tables of the integration notes |
 
 The project needs the installed `signoff` command (the project's sign-off),
 the design tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
