@@ -233,9 +233,9 @@ capture     1              0            40 ns (25 MHz), in phase  held high
 With ``test_mode`` at 1 the reset pins reach the registers directly,
 bypassing the synchronizers, so that the tester controls the resets. The shift
 constraints leave ``scan_en`` free, so that both shift and capture are timed
-at 40 ns. Register banks with an enable are gated by ``sg13g2_slgcp_1``
-clock gates with ``scan_en`` on their SCE input, so that the gated registers
-shift.
+at 40 ns. Every register group that does not load on every cycle is clocked
+through an ``sg13g2_slgcp_1`` clock gate with ``scan_en`` on its SCE input,
+so that the gated registers shift (specification, section 8.1).
 
 The SRAM wrappers hold the macros' MEN, REN and WEN inputs off while
 ``scan_en`` is high, so that shifting neither reads nor corrupts the memories.
@@ -259,11 +259,21 @@ reached only through the data path.
 8 Hand-off views
 ================
 
-The hand-off views are built by ``make layout`` from a clean checkout of the
-project, into ``build/flow/zaratite.gds`` and ``build/flow/handoff/``. Each
-Liberty view is written in a session with only its own corner loaded, from
-constraints without the driving cells of the ports. The netlist has the scan
-chains stitched, and the SPEF and Liberty views cover both corners.
+The hand-off views are built by ``make handoff`` (and by ``make layout`` and
+``make``) from a clean checkout of the project, into ``build/flow/handoff/``.
+Each Liberty view is written in a session with only its own corner loaded,
+from constraints without the driving cells of the ports. The netlist has the
+scan chains stitched, and the SPEF and Liberty views cover both corners.
+
+Each signal pin of the abstract LEF carries the antenna figures of what its
+net reaches inside the block: ANTENNAGATEAREA of the cell inputs and
+ANTENNADIFFAREA of the drivers and diodes, per layer, with ANTENNAMODEL
+OXIDE1 as the kit's cell LEF uses it. ``scripts/lef_antenna.py`` sums these
+areas from the final DEF and the kit's cell LEFs and checks the abstract
+against them, pin by pin. Every input pin also has an ``sg13g2_antennanp``
+diode beside its port buffer, so the chip's router can take each input wire
+up to the antenna limit. The views are read back by ``make check_views`` as
+the chip will read them (section 5).
 
 .. include:: generated/manifest.rst
 
