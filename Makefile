@@ -2,6 +2,12 @@
 # Makefile  Build, test and sign-off targets of the zaratite block
 # ============================================================================
 
+# The run that the generated tables of the documents name
+RUN_NAME        ?= run 07
+VIEWS_RUN       ?= $(RUN_NAME)
+INTEGRATION_RUN ?= $(RUN_NAME)
+WORST_PATHS_RUN ?= $(RUN_NAME)
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
@@ -71,7 +77,7 @@ final-checks: $(FINAL_DB)
 	$(MAKE) reset_xcheck RESET_XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan_shift SCAN_SHIFT_DATABASE=$(FINAL_DB)
 	$(MAKE) check_gating GATING_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) check_views VIEWS_RUN="$(RUN_NAME)"
+	$(MAKE) check_views
 
 # Everything from a clean checkout to GDS, then the sign-off command and
 # the own checks. Failures of the command are the next work. The generated
@@ -79,7 +85,6 @@ final-checks: $(FINAL_DB)
 # work tree afterwards shows that the rebuild gave the committed figures.
 # SIGNOFF_FLAGS takes --release for a release run.
 SIGNOFF_FLAGS ?=
-RUN_NAME      ?= run 05
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; \
@@ -89,10 +94,10 @@ signoff: layout
 	exit $$status
 
 run-tables:
-	$(MAKE) manifest VIEWS_RUN="$(RUN_NAME)"
-	$(MAKE) check_views VIEWS_RUN="$(RUN_NAME)"
-	$(MAKE) integration-tables INTEGRATION_RUN="$(RUN_NAME)"
-	$(MAKE) worst-paths WORST_PATHS_RUN="$(RUN_NAME)"
+	$(MAKE) manifest
+	$(MAKE) check_views
+	$(MAKE) integration-tables
+	$(MAKE) worst-paths
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -87,7 +87,10 @@ result.dbu = layout.dbu
 result_top = result.create_cell(top.name)
 result_top.copy_tree(top)
 
+# Without dates in the headers, a rebuild writes the same bytes, so the
+# manifest's checksum holds for every build of one commit.
 write = pya.SaveLayoutOptions()
 write.format = "GDS2"
+write.gds2_write_timestamps = False
 result.write(block_gds, write)
 print(f"wrote {block_gds}: {result.cells()} cells, top cell {result_top.name}")

@@ -8,7 +8,7 @@ endif
 
 .PHONY: integration-tables integration-tables_bad
 
-INTEGRATION_RUN      ?= run 04
+INTEGRATION_RUN      ?=
 INTEGRATION_FLOW_DIR ?= build/flow
 INTEGRATION_REPORT   ?= build/signoff/full/report.json
 INTEGRATION_DIR      ?= build/checks/integration

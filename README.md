@@ -65,6 +65,11 @@ Open, with the reason:
   was not found (run 05).
 - Five of 22,751 compare points of the RTL check rest on random cycles, not
   on a proof.
+- The read-back of the Liberty views counts the port budgets from the block's
+  latest clock-tree path, while the interface counts them from the mean
+  arrival at the registers, about 0.10 ns earlier at the slow corner. The
+  read-back is therefore up to 0.10 ns optimistic for output setup and input
+  hold, and as much pessimistic for input setup and output hold.
 - The window's outcome for chains of matching tracks follows their arrival
   order, as the specification states (section 7).
 - An AXI access accepted on the same `aclk` edge at which a core reset is
