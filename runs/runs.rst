@@ -16,6 +16,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 04   ff6a8dc   sign-off, PASS         +1.085    0        +0.103      0         0      734,937      04_signoff.rst
 05   a4ecea2   gated, sign-off, PASS  +0.659    0        +0.126      0         0      728,728      05_gated_signoff.rst
 06   0d0d00c   clean rebuild, PASS    +0.659    0        +0.126      0         0      728,728      06_clean_rebuild.rst
+07   63626e0   release 1.0, PASS      +0.659    0        +0.126      0         0      728,728      07_release.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which

@@ -12,35 +12,47 @@ tracks before they leave on the 64-bit track port. The specification is in
 
 ![Routed block](doc/layout.png)
 
-The routed block passed the full sign-off run (SIGNOFF PASS, run 05 in
-[runs/](runs/runs.rst)) with the layout of commit a4ecea2, built from the RTL
-of commit c23c2e5, which gates every register group that does not load on
-every cycle. Nothing stands open in `signoff/pending`. The figures below are
-from that run unless another run is named.
+Release 1.0 of the block passed the full sign-off run with its release bars
+(SIGNOFF PASS, run 07 in [runs/](runs/runs.rst)), rebuilt from a clean
+checkout of commit 63626e0. Its RTL (commit c23c2e5) gates every register
+group that does not load on every cycle. Nothing stands open in
+`signoff/pending`. The figures below are from run 07, which gave the same
+figures as runs 05 and 06 of the same design.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.317 ns, setup at slow 1.08 V 125 C with 5% OCV and 250 ps | setup slack +0.659 ns (func), +12.99 ns (shift) | sign-off, run 05 |
-| hold | slow and fast corners, 50 ps | +0.325 ns slow, +0.126 ns fast | sign-off, run 05 |
-| AXI4-Lite clock | 16.634 ns, synchronous | met in both modes, with 100 ps more uncertainty on crossings | sign-off, run 05 |
-| port budgets | road 65%, hits 45%, tracks 40%, AXI half period | met at both corners | sign-off, run 05 |
-| throughput | 7.0 cycles per fit | 7.000 at WINDOW_DEPTH 16 and 8 | bench workload, run 05 |
-| fit latency | at most 20 cycles | 17 cycles on the final netlist | `make final-checks`, run 05 |
-| fitter fanout | at most 24 sink pins | 19 on the final database | `make final-checks`, run 05 |
-| outline | 3:2, 53% at RTL freeze | 2266.11 x 1510.74 um die (3,423,503 um2), 53.1% at freeze, 54.9% routed | sign-off goal, run 05 |
-| cells | about 27,400 (corrected from 31,000), at most 55,000 | 25,152 synthesized, 38,978 placed | sign-off, run 05 |
-| clock gating | throughout | 114 gates, 5,304 of 6,781 registers (78.2%); the rest listed by group in the specification, section 8.2 | `make final-checks`, run 05 |
-| scan | full scan | 8 chains, 6,781 flip-flops, shift simulated through every chain | `make final-checks`, run 05 |
-| static IR drop | within 3% per rail | 0.086% (fed at the block's TopMetal1 pins) | sign-off, run 05 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | check_floorplan, run 05 |
-| DRC, LVS | clean | 0 markers (main rules), LVS pass | sign-off, run 05 |
-| power | | 18.09 mW on the workload (clock 5.68 mW) | sign-off, run 05 |
+| core clock | 8.317 ns, setup at slow 1.08 V 125 C with 5% OCV and 250 ps | setup slack +0.659 ns (func), +12.99 ns (shift) | sign-off, run 07 |
+| hold | slow and fast corners, 50 ps | +0.325 ns slow, +0.126 ns fast | sign-off, run 07 |
+| AXI4-Lite clock | 16.634 ns, synchronous | met in both modes, with 100 ps more uncertainty on crossings | sign-off, run 07 |
+| port budgets | road 65%, hits 45%, tracks 40%, AXI half period | met at both corners | sign-off, run 07 |
+| throughput | 7.0 cycles per fit | 7.000 at WINDOW_DEPTH 16 and 8 | bench workload, run 07 |
+| fit latency | at most 20 cycles | 17 cycles on the final netlist | `make final-checks`, run 07 |
+| fitter fanout | at most 24 sink pins | 19 on the final database | `make final-checks`, run 07 |
+| outline | 3:2, 53% at RTL freeze | 2266.11 x 1510.74 um die (3,423,503 um2), 53.1% at freeze, 54.9% routed | sign-off goal, run 07 |
+| cells | about 27,400 (corrected from 31,000), at most 55,000 | 25,152 synthesized, 38,978 placed | sign-off, run 07 |
+| clock gating | throughout | 114 gates, 5,304 of 6,781 registers (78.2%); the rest listed by group in the specification, section 8.2 | `make final-checks`, run 07 |
+| scan | full scan | 8 chains, 6,781 flip-flops, shift simulated through every chain | `make final-checks`, run 07 |
+| static IR drop | within 3% per rail | 0.086% (fed at the block's TopMetal1 pins) | sign-off, run 07 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | check_floorplan, run 07 |
+| DRC, LVS | clean | 0 markers (main rules), LVS pass | sign-off, run 07 |
+| power | | 18.09 mW on the workload (clock 5.68 mW) | sign-off, run 07 |
 
 The planned size was corrected after the RTL freeze: the customer's estimate
 was 31,000 cells, but the fitter needed 8,674 cells against the 12,500
 planned, and no function was added or cut (specification, section 11.1).
+
+## Release 1.0
+
+| item | value |
+|---|---|
+| version | 1.0 (tag `v1.0`) |
+| release commit | 63626e0 |
+| sign-off run | run 07: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with 30 checks, 8 min 21 s ([record](runs/07_release.rst)) |
+| views | GDS with the SRAMs merged, abstract LEF with antenna figures, Liberty at 1.08 V 125 C and 1.32 V -40 C, netlist, SPEF at both corners, SDC of `func` and `shift`, built by `make handoff` into `build/flow/handoff/` |
+| manifest | [doc/generated/manifest.rst](doc/generated/manifest.rst), sizes and SHA-256 of the nine views; the release rebuild gave the same checksums |
+| integration notes | [doc/integration.rst](doc/integration.rst) |
 
 ## What is closed and what is open
 
