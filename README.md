@@ -62,7 +62,9 @@ gating throughout, testbench (12 runs, 99.4% of lines and 97.9% of branches,
 to GDS with its ECO stage, the hand-off views with their read-back check, the
 integration notes, the worst paths by group, and the full sign-off run.
 
-Open, with the reason:
+Open, with the reason. No check fails, so `signoff/pending` is empty and the
+testbench has no pending list; the items below are limits of what was run
+and weaknesses that no check fails on.
 
 - The four control mutants that survive cannot be seen at the ports within
   the specification (run 05 lists them).
