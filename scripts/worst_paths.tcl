@@ -4,18 +4,29 @@
 #
 # Run once for each corner and mode with WORST_PATHS_CORNER (slow for setup,
 # fast for hold) and WORST_PATHS_MODE (func or shift) set. Each run loads only
-# its own corner from WORST_PATHS_FLOW and leaves its paths in
-# WORST_PATHS_DIR. A last run without WORST_PATHS_CORNER writes
-# WORST_PATHS_RST for the run named WORST_PATHS_RUN. WORST_PATHS_GROUPS may
-# name a file of further groups.
+# its own corner of the layout in WORST_PATHS_FLOW and leaves its paths in
+# WORST_PATHS_DIR. A last run without WORST_PATHS_CORNER compares them with
+# the sign-off run in WORST_PATHS_SIGNOFF and writes WORST_PATHS_RST for the
+# run named WORST_PATHS_RUN. WORST_PATHS_GROUPS may name a file of further
+# groups.
 
 set flow_dir   $::env(WORST_PATHS_FLOW)
 set result_dir $::env(WORST_PATHS_DIR)
-set database   $flow_dir/final.odb
+set layout     $flow_dir/final.def
 
 proc need_file {path} {
     if {![file isfile $path]} { error "worst paths: missing file $path" }
     return $path
+}
+
+# The timer's with_output_to_variable runs its script in a frame of its own
+# and drops the script's errors, so output is caught here instead.
+proc capture {script} {
+    sta::redirect_string_begin
+    set failed [catch { uplevel 1 $script } result options]
+    set text [sta::redirect_string_end]
+    if {$failed} { return -options $options $result }
+    return $text
 }
 
 # ----------------------------------------------------------------------------
@@ -226,16 +237,75 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
     set_thread_count $::env(NUM_THREADS)
     file delete $result_dir/${corner}_$mode.paths $result_dir/${corner}_$mode.excerpts
 
+    # The layout is read from the DEF that sign-off reads, with the flow
+    # platform's technology and cell LEFs.
+    set platform $::env(WORST_PATHS_PLATFORM)
     set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    read_liberty [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib]
-    foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+    read_lef [need_file $platform/lef/sg13g2_tech.lef]
+    read_lef [need_file $platform/lef/sg13g2_stdcell.lef]
+    foreach master $sram_masters {
+        read_lef [need_file $kit/sg13g2_sram/lef/$master.lef]
+    }
+
+    # The cells are read from the same Liberty as sign-off's timing. The
+    # kit's later revision gives most input pins a capacitance range, whose
+    # top the late paths take and whose bottom the early paths take, and with
+    # it the fit lane's setup slack came out 0.38 ns below sign-off's.
+    set liberty $platform/lib/sg13g2_stdcell_$suffix.lib
+    read_liberty [need_file $liberty]
+    foreach master $sram_masters {
         read_liberty [need_file $kit/sg13g2_sram/lib/${master}_[string map {m40C m55C} $suffix].lib]
     }
+    set channel [open $liberty]
+    set revision unknown
+    regexp {\$Revision:\s*(\S+)\s*\$} [read $channel 4000] -> revision
+    close $channel
+
     # Sign-off's own extraction of the same layout is read where it lies,
     # because the router's parasitics put setup at the slow corner up to
     # 0.35 ns worse than sign-off does.
-    read_db   [need_file $database]
-    read_spef [need_file $::env(WORST_PATHS_SPEF_DIR)/$suffix.spef]
+    read_def  [need_file $layout]
+    set spef [need_file $::env(WORST_PATHS_SPEF_DIR)/$suffix.spef]
+    read_spef $spef
+
+    # ------------------------------------------------------------------------
+    # Parasitic annotation
+    # ------------------------------------------------------------------------
+
+    # A net that the SPEF misses would be estimated from placement. Only a
+    # driver whose net has no load, such as an unused SRAM output, may go
+    # without parasitics.
+    set annotation [capture { report_parasitic_annotation -report_unannotated }]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        error "worst paths: cannot read the parasitic annotation report\n$annotation"
+    }
+    if {$partial > 0} { error "worst paths: $partial drivers are partly annotated by $spef" }
+    set block [ord::get_db_block]
+    set unloaded 0
+    set listed 0
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found \d+ partially} $line]} break
+        set pin [string trim $line]
+        if {$pin eq "" || [string match "Found *" $pin]} continue
+        incr listed
+        if {[regexp {^(.+)/([^/]+)$} $pin -> instance_name pin_name]} {
+            set instance [$block findInst $instance_name]
+            set term [expr {$instance eq "NULL" ? "NULL" : [$instance findITerm [string map {\\ {}} $pin_name]]}]
+        } else {
+            set term [$block findBTerm $pin]
+        }
+        if {$term eq "NULL"} { error "worst paths: unannotated driver $pin is not in the database" }
+        set net [$term getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "worst paths: net [$net getName] of $pin has loads but no parasitics in $spef"
+        }
+        incr unloaded
+    }
+    if {$listed != $unannotated} {
+        error "worst paths: the annotation report counts $unannotated unannotated drivers but lists $listed"
+    }
 
     # The constraints must carry the derates, because every slack here would
     # be optimistic without them. A constraint that matches nothing stops the
@@ -252,15 +322,25 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
         }
     }
     set ::clock_tree_built 1
-    with_output_to_variable sdc_messages { source $sdc }
+    set sdc_messages [capture { source $sdc }]
     puts -nonewline $sdc_messages
     if {[regexp -line {^\[(WARNING|ERROR) STA-\d+\].*$} $sdc_messages message]} {
         error "worst paths: constraints: $message"
     }
 
+    # Analysis as sign-off sets it
+    set_operating_conditions -analysis_type on_chip_variation
+    set sta_crpr_enabled                    1
+    set sta_recovery_removal_checks_enabled 1
+    set sta_gated_clock_checks_enabled      1
+
     set macros {}
+    set blocks {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getName] }
+        if {[[$inst getMaster] isBlock]} { dict set blocks [[$inst getMaster] getName] 1 }
+    }
+    foreach master [dict keys $blocks] {
+        lappend macros {*}[get_cells -filter "ref_name == $master" *]
     }
     set registers {}
     foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
@@ -273,7 +353,7 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
         set found {}
         foreach pattern $patterns {
             switch $kind {
-                macros    { set objects [get_cells [lmap name $::macros { expr {[string match $pattern $name] ? $name : [continue]} }]] }
+                macros    { set objects [lmap cell $::macros { expr {[string match $pattern [get_full_name $cell]] ? $cell : [continue]} }] }
                 registers { set objects [lmap cell [get_cells -quiet $pattern] {
                                 expr {[dict exists $::registers [get_full_name $cell]] ? $cell : [continue]} }] }
                 cells     { set objects [get_cells -quiet $pattern] }
@@ -311,10 +391,10 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
         }
         set text ""
         catch {
-            with_output_to_variable text {
+            set text [capture {
                 report_checks -path_delay $::delay {*}$options -format full_clock_expanded \
                     -fields {input_pins capacitance} -digits 4 -group_path_count 1 -endpoint_path_count 1
-            }
+            }]
         }
         set found {}
         foreach path [read_paths $text] {
@@ -359,11 +439,10 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
     # ------------------------------------------------------------------------
 
     set overall {}
-    set text ""
-    with_output_to_variable text {
+    set text [capture {
         report_checks -path_delay $delay -format full_clock_expanded -fields {input_pins capacitance} -digits 4 \
             -group_path_count 5 -endpoint_path_count 1
-    }
+    }]
     foreach path [read_paths $text] { lappend overall [list $path [dict get $path slack]] }
     if {![llength $overall]} { error "worst paths: no $delay path in mode $mode" }
     foreach entry [lrange [lsort -real -index 1 $overall] 0 4] {
@@ -401,14 +480,16 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
         set to   [dict get $path end_pin]
         set from_object [expr {[string first / $from] < 0 ? [get_ports $from] : [get_pins $from]}]
         set to_object   [expr {[string first / $to] < 0 ? [get_ports $to] : [get_pins $to]}]
-        with_output_to_variable text {
+        set text [capture {
             report_checks -path_delay $delay -from $from_object -to $to_object \
                 -format full_clock_expanded -digits 3
-        }
+        }]
         puts $channel [list [dict get $path start] [dict get $path end] [trim_report $text [dict get $path start]]]
     }
     close $channel
 
+    lappend rows [dict create kind session corner $corner mode $mode liberty $liberty revision $revision spef $spef \
+        unloaded $unloaded]
     set channel [open $result_dir/${corner}_$mode.paths w]
     foreach row $rows { puts $channel $row }
     close $channel
@@ -422,17 +503,35 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
 
     set run $::env(WORST_PATHS_RUN)
     if {$run eq ""} { error "worst paths: WORST_PATHS_RUN must name the run" }
+    set sessions {slow_func slow_shift fast_func fast_shift}
     set rows {}
-    set excerpts {}
-    foreach session {slow_func slow_shift fast_func fast_shift} {
+    foreach session $sessions {
         set channel [open [need_file $result_dir/$session.paths]]
         foreach line [split [string trim [read $channel]] \n] {
             lappend rows [dict merge $line [dict create session $session]]
         }
         close $channel
-        set channel [open [need_file $result_dir/$session.excerpts]]
-        dict set excerpts $session [read $channel]
-        close $channel
+    }
+
+    # ------------------------------------------------------------------------
+    # Sign-off run
+    # ------------------------------------------------------------------------
+
+    # The sign-off run must have timed this layout, so the checksum that its
+    # report gives the layout's DEF must be that of the flow's own.
+    set signoff_dir $::env(WORST_PATHS_SIGNOFF)
+    set channel [open [need_file $signoff_dir/report.json]]
+    set report [read $channel]
+    close $channel
+    if {![regexp {"verdict":\s*"([^"]*)"} $report -> verdict]} {
+        error "worst paths: no verdict in $signoff_dir/report.json"
+    }
+    set key [string first "\"$layout\":" $report]
+    if {$key < 0 || ![regexp -start $key {:\s*"([0-9a-f]{64})"} $report -> recorded]} {
+        error "worst paths: $signoff_dir/report.json records no checksum of $layout"
+    }
+    if {[lindex [exec sha256sum [need_file $layout]] 0] ne $recorded} {
+        error "worst paths: $layout is not the layout that the sign-off run in $signoff_dir timed"
     }
 
     proc ns {value} {
@@ -538,12 +637,109 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
         join $sections "\n\n"
     }
 
+    # ------------------------------------------------------------------------
+    # Agreement with sign-off
+    # ------------------------------------------------------------------------
+
+    # Sign-off's slack of every endpoint, by startpoint, from the table that
+    # its timing writes for each mode and corner. Problems are collected, so
+    # that one run lists them all.
+    proc signoff_slacks {file side} {
+        upvar problems problems
+        if {![file isfile $file]} {
+            lappend problems "missing file $file"
+            return {}
+        }
+        set slacks {}
+        set number 0
+        set channel [open $file]
+        while {[gets $channel line] >= 0} {
+            incr number
+            if {![string match "slack\t*" $line]} continue
+            lassign [split $line \t] kind path_side role port slack end start
+            if {$path_side ne $side} continue
+            if {![string is double -strict $slack] || $end eq ""} {
+                lappend problems "$file:$number: slack not a number or no endpoint: $line"
+                continue
+            }
+            dict lappend slacks $end [list [regsub {/[^/]+$} $start {}] $slack]
+        }
+        close $channel
+        if {![dict size $slacks]} { lappend problems "$file holds no $side slack" }
+        return $slacks
+    }
+
+    set tolerance 10.0
+    set problems {}
+    set agreement {}
+    foreach session $sessions {
+        lassign [split $session _] corner mode
+        set side   [dict get {slow max fast min} $corner]
+        set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+        set check  "[dict get {slow Setup fast Hold} $corner] $mode"
+        set slacks [signoff_slacks $signoff_dir/timing/$mode/$suffix/sta.tsv $side]
+        if {![llength [select $rows $session session]]} {
+            lappend problems "$result_dir/$session.paths names no libraries or parasitics"
+        }
+        if {![llength [select $rows $session overall]]} {
+            lappend problems "$result_dir/$session.paths holds no whole-block path"
+        }
+        set rank 0
+        foreach row [concat [select $rows $session overall] [select $rows $session group]] {
+            set end   [dict get $row end_pin]
+            set start [dict get $row start]
+            set here  [dict get $row slack]
+            set path  [expr {[dict get $row kind] eq "overall" ? "Whole block [incr rank]" : [dict get $row title]}]
+            set found {}
+            set others {}
+            if {[dict exists $slacks $end]} {
+                foreach entry [dict get $slacks $end] {
+                    if {[lindex $entry 0] eq $start} { lappend found [lindex $entry 1] } else { lappend others [lindex $entry 1] }
+                }
+            }
+
+            # A group's path may end where sign-off's worst path starts
+            # elsewhere. Sign-off's slack can then only be the lower one.
+            if {![llength $found] && [llength $others] && [dict get $row kind] eq "group"} {
+                set there [tcl::mathfunc::min {*}$others]
+                if {1000 * ($there - $here) > $tolerance} {
+                    lappend problems [format "%s: %s: sign-off's worst slack %.4f ns from another startpoint is above %.4f ns here" \
+                        $check $end $there $here]
+                }
+                lappend agreement [list $check $path $end [ns $here] [ns $there] "other startpoint"]
+                continue
+            }
+            if {![llength $found]} {
+                lappend problems "$check: sign-off gives no slack for $end from $start"
+                lappend agreement [list $check $path $end [ns $here] none ""]
+                continue
+            }
+            set there [tcl::mathfunc::min {*}$found]
+            set difference [expr {1000 * ($here - $there)}]
+            if {abs($difference) > $tolerance} {
+                lappend problems [format "%s: %s from %s: %.4f ns differs from sign-off by %.1f ps (sign-off %.4f ns)" \
+                    $check $end $start $here [expr {abs($difference)}] $there]
+            }
+            lappend agreement [list $check $path $end [ns $here] [ns $there] [format %.1f [expr {abs($difference) < 0.05 ? 0 : $difference}]]]
+        }
+    }
+    if {[llength $problems]} {
+        error "worst paths: the paths disagree with sign-off in $signoff_dir:\n[join $problems \n]"
+    }
+
+    set excerpts {}
+    foreach session $sessions {
+        set channel [open [need_file $result_dir/$session.excerpts]]
+        dict set excerpts $session [read $channel]
+        close $channel
+    }
+
     set excerpt_list [concat [dict get $excerpts slow_func] [lrange [dict get $excerpts fast_func] 0 2]]
     set excerpt_text {}
     set number 0
     foreach {start end report} $excerpt_list title {{Worst setup path} {Worst SRAM read} {Worst hold path}} {
         if {$start eq ""} break
-        set heading "5.[incr number] $title"
+        set heading "6.[incr number] $title"
         set trimmed [expr {[string match "*lines left out*" $report] ? ", with the middle of the data path left out" : ""}]
         lappend excerpt_text $heading [string repeat - [string length $heading]] ""
         lappend excerpt_text [wrap "The report below is the path from $start to $end$trimmed."] "" "::" ""
@@ -560,8 +756,12 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
     close $channel
     set derate [format %.0f%% [expr {100 * ($late - 1)}]]
 
+    set revisions [lsort -unique [lmap row [select $rows $sessions session] { dict get $row revision }]]
+    set unloaded [tcl::mathfunc::max {*}[lmap row [select $rows $sessions session] { dict get $row unloaded }]]
+    set agreement_table [table {Check Path Endpoint {Slack (ns)} {Sign-off (ns)} {Difference (ps)}} $agreement]
+
     set title "Worst paths by group, $run"
-    set document [subst {.. Generated by scripts/worst_paths.tcl from $database ($run).
+    set document [subst {.. Generated by scripts/worst_paths.tcl from $layout and the sign-off run in $signoff_dir ($run).
 .. Do not edit: rerun make worst-paths.
 
 [string repeat = [string length $title]]
@@ -569,12 +769,16 @@ $title
 [string repeat = [string length $title]]
 
 [wrap "The worst path of each timing group of the routed block of $run is listed
-below, from its final database and the parasitics that sign-off extracted
-from it. Each
+below. The paths are timed by OpenROAD, the timer that sign-off runs, on the
+layout that sign-off read ($layout), with the parasitics that sign-off
+extracted from it and the cell Liberty that its timing reads (revision
+[join $revisions {, }]). The sign-off run is the one in $signoff_dir, with the
+verdict $verdict, and section 5 compares every slack below with it. Each
 corner is timed in a session of its own, with only that corner's libraries
 loaded, the mode's constraints, propagated clocks and the $derate derates that
 the constraints set. Setup is timed at the slow corner (1.08 V, 125 C) and
-hold at the fast corner (1.32 V, -40 C)."]
+hold at the fast corner (1.32 V, -40 C). Every net with a load is annotated
+from the SPEF, and the $unloaded drivers that it leaves out drive no load."]
 
 [wrap "Depth counts the cells between the launching register or input port and
 the capturing register or output port, without the clock network and the
@@ -651,7 +855,21 @@ The five worst hold paths of scan shift at the fast corner are listed below.
 [overall_table $rows fast_shift]
 
 
-5 Report excerpts
+5 Agreement with sign-off
+=========================
+
+[wrap "Each slack above is compared below with the slack that sign-off's timing
+of the same mode and corner gives the same endpoint from the same startpoint,
+in the slack table of $signoff_dir/timing. The difference is the slack here
+minus that of sign-off. The document is written only when every difference is
+within [format %.0f $tolerance] ps. Where sign-off's worst path to a group's endpoint
+starts elsewhere, its slack is listed and must not be above the one here by
+more than that."]
+
+$agreement_table
+
+
+6 Report excerpts
 =================
 
 [join $excerpt_text \n]}]
