@@ -22,19 +22,23 @@ include scripts/check_gating.mk
 include scripts/views.mk
 include scripts/integration.mk
 include scripts/worst_paths.mk
+include eco/eco.mk
+include eco/spares.mk
 
 .DEFAULT_GOAL := all
 
-SIGNOFF_CONFIG := signoff/zaratite.toml
-SIGNOFF_DIR    := build/signoff
+SIGNOFF_CONFIG     := signoff/zaratite.toml
+ECO_SIGNOFF_CONFIG := signoff/zaratite_eco.toml
+SIGNOFF_DIR        := build/signoff
 
-.PHONY: all test ci cases cases-check model-test signoff-quick signoff-early signoff final-checks run-tables check_gating_synth
+.PHONY: all test ci cases cases-check model-test signoff-quick signoff-quick-eco signoff-early signoff final-checks run-tables check_gating_synth
 
 # ----------------------------------------------------------------------------
 # Everything from committed files
 # ----------------------------------------------------------------------------
 
-all: cases-check model-test bench-all bench-alt place layout_picture layout manifest final-checks
+all: cases-check model-test bench-all bench-alt place layout_picture layout manifest final-checks \
+     eco-layout eco-manifest eco-final-checks
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -64,6 +68,10 @@ cases-check:
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/quick
 
+# The same checks on the RTL and testbench of release 1.1
+signoff-quick-eco: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/quick_eco
+
 signoff-early: $(DATABASE_detail_place)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/06_detail_place.def --out $(SIGNOFF_DIR)/early
 
@@ -77,27 +85,30 @@ final-checks: $(FINAL_DB)
 	$(MAKE) reset_xcheck RESET_XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan_shift SCAN_SHIFT_DATABASE=$(FINAL_DB)
 	$(MAKE) check_gating GATING_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) check_views
+	$(MAKE) check_views VIEWS_TABLE=build/checks/check_views/liberty_timing.rst
 
-# Everything from a clean checkout to GDS, then the sign-off command and
-# the own checks. Failures of the command are the next work. The generated
-# tables of the documents are written again from this run, so that a clean
-# work tree afterwards shows that the rebuild gave the committed figures.
+# Everything from a clean checkout to GDS, release 1.0 and the ECO of
+# release 1.1, then the sign-off command on each and the own checks.
+# Failures of the command are the next work. The generated tables of the
+# documents are written again from the 1.1 run, so that a clean work tree
+# afterwards shows that the rebuild gave the committed figures.
 # SIGNOFF_FLAGS takes --release for a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: layout
+signoff: layout eco-layout
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; \
 	status=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) eco-final-checks || status=1; \
 	$(MAKE) run-tables || status=1; \
 	exit $$status
 
+# Release 1.0's views must match its manifest, and the tables describe the
+# views of release 1.1, which are handed over.
 run-tables:
-	$(MAKE) manifest
-	$(MAKE) check_views
-	$(MAKE) integration-tables
-	$(MAKE) worst-paths
+	$(MAKE) manifest-check
+	$(MAKE) eco-tables
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -108,8 +119,8 @@ test: ci
 # The flow goes through scan stitching and detailed placement, which take
 # seconds more than global placement, so the floorplan and scan check can
 # hold the stitched chains and the placed design.
-CI_STEPS := model-test cases-check signoff-quick place check_flow check_floorplan check_fanout fit_latency \
-            check_gating_synth signoff-early equivalence
+CI_STEPS := model-test cases-check signoff-quick signoff-quick-eco place check_flow check_floorplan check_fanout \
+            fit_latency check_gating_synth signoff-early equivalence
 
 check_gating_synth: $(NETLIST)
 	$(MAKE) check_gating GATING_NETLIST=$(NETLIST)

@@ -17,8 +17,15 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 05   a4ecea2   gated, sign-off, PASS  +0.659    0        +0.126      0         0      728,728      05_gated_signoff.rst
 06   0d0d00c   clean rebuild, PASS    +0.659    0        +0.126      0         0      728,728      06_clean_rebuild.rst
 07   63626e0   release 1.0, PASS      +0.659    0        +0.126      0         0      728,728      07_release.rst
+08   (ECO)     ECO 1.1, PASS          +0.680    0        +0.126      0         0      733,141      08_eco_signoff.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
 clocks the SRAMs early. Run 03's DRC count is the router's own check; run 04's
 is the kit's deck as the sign-off command runs it.
+
+Run 08 is the ECO of release 1.1 on release 1.0's routed database, and its
+WNS and hold are sign-off's. ``paths_agreement.rst`` records how the
+worst-path table was brought into agreement with sign-off, on the layout and
+sign-off report of run 07.
+

@@ -13,8 +13,8 @@ VIEWS_DIR   ?= $(HANDOFF_DIR)
 VIEWS_WORK  ?= build/checks/check_views
 VIEWS_SDC   ?= constraints/zaratite_func.sdc
 VIEWS_RUN   ?=
-VIEWS_TABLE := doc/generated/liberty_timing.rst
-MANIFEST    := doc/generated/manifest.rst
+VIEWS_TABLE ?= doc/generated/liberty_timing.rst
+MANIFEST    ?= doc/generated/manifest.rst
 
 # ----------------------------------------------------------------------------
 # Read-back of the abstract and the Liberty views

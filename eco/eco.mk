@@ -1,0 +1,247 @@
+# ============================================================================
+# eco.mk  Release 1.1 as a functional ECO on the release 1.0 layout
+# ============================================================================
+
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_STAMPS  := $(ECO_DIR)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-source eco-synth eco-patch eco-frozen eco-frozen-check eco-handoff eco-layout
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# The 1.0 RTL and bench stay as they are. Release 1.1 is a copy of them with
+# the patches applied.
+ECO_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/*.sv)) tb/plusargs.txt $(ECO_PATCHES)
+
+$(ECO_STAMPS)/source.md5: $(ECO_SOURCE_INPUTS) FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@md5sum $(ECO_SOURCE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/patched: $(ECO_STAMPS)/source.md5
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+eco-source: $(ECO_SRC)/patched
+
+# ----------------------------------------------------------------------------
+# Synthesis of release 1.1
+# ----------------------------------------------------------------------------
+
+ECO_NETLIST   := $(ECO_DIR)/synth/zaratite.v
+ECO_RTL_FILES  = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+
+$(ECO_STAMPS)/synth.md5: $(ECO_SRC)/patched tools/synth.tcl tools/tools.mk $(SYNTH_SDC) FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@{ md5sum tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(ECO_RTL_FILES); echo 'threads=$(NUM_THREADS) $(SYNTH)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_NETLIST): $(ECO_STAMPS)/synth.md5
+	@mkdir -p $(ECO_DIR)/synth
+	@echo "synthesis of release 1.1: $(ECO_DIR)/synth"
+	@$(SYNTH) $(ECO_DIR)/synth $(SYNTH_SDC) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
+
+eco-synth: $(ECO_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Netlist patch
+# ----------------------------------------------------------------------------
+
+# The patch takes the routed 1.0 netlist to the 1.1 function. It changes only
+# the configuration registers, where the new register is read.
+ECO_PATCH   := $(ECO_DIR)/patch.tcl
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach macro,2P_512x32 1P_512x32 1P_512x64, \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+
+$(ECO_PATCH): eco/netlist_patch.py $(NETLIST) $(ECO_NETLIST) $(FINAL_DB)
+	python3 eco/netlist_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --routed $(FLOW_DIR)/final.v \
+	    --module u_config_registers --liberty $(ECO_LIBERTY) --out $@ --report $(ECO_DIR)/patch.rpt \
+	    --frozen $(ECO_DIR)/$(notdir $(ECO_FROZEN)) > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
+
+eco-patch: $(ECO_PATCH)
+
+# The cells that the patch removes are named in the sign-off configuration.
+# The committed table must be the one that the patch writes today.
+ECO_FROZEN ?= signoff/zaratite_eco_removed.toml
+
+eco-frozen: $(ECO_PATCH)
+	cp $(ECO_DIR)/$(notdir $(ECO_FROZEN)) $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_PATCH)
+	@diff $(ECO_FROZEN) $(ECO_DIR)/$(notdir $(ECO_FROZEN)) \
+	    || { echo "eco-frozen-check: $(ECO_FROZEN) differs from the patch; run make eco-frozen"; exit 1; }
+	@echo "eco-frozen-check: $(ECO_FROZEN) names the $$(grep -c '^    \"' $(ECO_FROZEN)) cells that the patch removes"
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# The functional ECO starts from the final 1.0 database. Its routed result
+# takes the name that the flow's timing ECO reads, so that the timing ECO,
+# the final views and the GDS of release 1.1 come from the 1.0 scripts.
+ECO_FUNCTIONAL_INPUTS := eco/functional_eco.tcl eco/free_space.tcl eco/spares.tcl $(ECO_PATCH) $(FINAL_DB) \
+                         $(BACKEND_INPUTS)
+ECO_FUNCTIONAL_DB     := $(ECO_DIR)/09_detail_route.odb
+ECO_TIMING_DB         := $(ECO_DIR)/10_eco.odb
+ECO_FINAL_DB          := $(ECO_DIR)/final.odb
+ECO_GDS               := $(ECO_DIR)/zaratite.gds
+ECO_HANDOFF           := $(ECO_DIR)/handoff
+
+# $(call eco_stamp,INPUTS,SETTINGS)
+define eco_stamp
+	@mkdir -p $(ECO_STAMPS)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(ECO_STAMPS)/functional.md5: $(ECO_FUNCTIONAL_INPUTS) FORCE
+	$(call eco_stamp,$(ECO_FUNCTIONAL_INPUTS),threads=$(NUM_THREADS) $(PNR))
+
+$(ECO_FUNCTIONAL_DB): $(ECO_STAMPS)/functional.md5
+	@echo "functional ECO: $@"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(ECO_DIR) ECO_START_DB=$(FINAL_DB) ECO_PATCH=$(ECO_PATCH) \
+	    $(PNR) eco/functional_eco.tcl > $(ECO_DIR)/09_functional_eco.log 2>&1 \
+	    || { rm -f $@; tail -20 $(ECO_DIR)/09_functional_eco.log; exit 1; }; \
+	echo "functional ECO: $$(( $$(date +%s) - start )) s" > $(ECO_DIR)/09_functional_eco.time
+
+$(ECO_STAMPS)/timing.md5: flow/eco.tcl $(BACKEND_INPUTS) $(ECO_FUNCTIONAL_DB) FORCE
+	$(call eco_stamp,flow/eco.tcl $(BACKEND_INPUTS) $(ECO_FUNCTIONAL_DB),threads=$(NUM_THREADS) $(PNR))
+
+$(ECO_TIMING_DB): $(ECO_STAMPS)/timing.md5
+	@echo "timing ECO: $@"
+	@FLOW_DIR=$(ECO_DIR) $(PNR) flow/eco.tcl > $(ECO_DIR)/10_eco.log 2>&1 \
+	    || { rm -f $@; tail -20 $(ECO_DIR)/10_eco.log; exit 1; }
+
+$(ECO_STAMPS)/finish.md5: flow/finish.tcl $(BACKEND_INPUTS) $(MODE_SDCS) $(ECO_TIMING_DB) FORCE
+	$(call eco_stamp,flow/finish.tcl $(BACKEND_INPUTS) $(MODE_SDCS) $(ECO_TIMING_DB),threads=$(NUM_THREADS) $(PNR))
+
+$(ECO_FINAL_DB): $(ECO_STAMPS)/finish.md5
+	@echo "finish of release 1.1: $@"
+	@FLOW_DIR=$(ECO_DIR) $(PNR) flow/finish.tcl > $(ECO_DIR)/final.log 2>&1 \
+	    || { rm -f $@; tail -20 $(ECO_DIR)/final.log; exit 1; }
+	@for mode in func shift; do \
+	    FLOW_DIR=$(ECO_DIR) FINISH_MODE=$$mode FLOW_SDC=constraints/zaratite_$$mode.sdc \
+	    $(PNR) flow/finish.tcl > $(ECO_DIR)/final_$$mode.log 2>&1 \
+	        || { rm -f $@; tail -20 $(ECO_DIR)/final_$$mode.log; exit 1; }; \
+	done
+
+$(ECO_STAMPS)/gds.md5: flow/gds.py $(ECO_FINAL_DB) FORCE
+	$(call eco_stamp,flow/gds.py $(ECO_FINAL_DB),$(KLAYOUT))
+
+$(ECO_GDS): $(ECO_STAMPS)/gds.md5
+	@echo "gds of release 1.1: $@"
+	@$(KLAYOUT) -r flow/gds.py -rd routed_def=$(ECO_DIR)/final.def -rd block_gds=$@ \
+	    > $(ECO_DIR)/gds.log 2>&1 || { rm -f $@; tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+# The views of release 1.1, written as those of 1.0
+$(ECO_STAMPS)/handoff.md5: flow/handoff.tcl scripts/lef_antenna.py constraints/zaratite_func.sdc $(ECO_FINAL_DB) FORCE
+	$(call eco_stamp,flow/handoff.tcl scripts/lef_antenna.py constraints/zaratite_func.sdc $(ECO_FINAL_DB),threads=$(NUM_THREADS) $(PNR))
+
+$(ECO_HANDOFF)/zaratite.lef: $(ECO_STAMPS)/handoff.md5
+	@echo "handoff of release 1.1: $(ECO_HANDOFF)"
+	@mkdir -p $(ECO_HANDOFF) $(ECO_DIR)/handoff_work
+	@rm -f $(ECO_HANDOFF)/*.log $(ECO_HANDOFF)/model_*.sdc
+	@for corner in slow fast; do \
+	    FLOW_DIR=$(ECO_DIR) HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl > $(ECO_DIR)/handoff_work/$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_DIR)/handoff_work/$$corner.log; exit 1; }; \
+	done
+	@FLOW_DIR=$(ECO_DIR) $(PNR) flow/handoff.tcl > $(ECO_DIR)/handoff_work/views.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/handoff_work/views.log; exit 1; }
+	@python3 scripts/lef_antenna.py --def $(ECO_DIR)/final.def --lef $(ECO_DIR)/handoff_work/zaratite_abstract.lef \
+	    --out $@ > $(ECO_DIR)/handoff_work/antenna.log 2>&1 \
+	    || { rm -f $@; tail -20 $(ECO_DIR)/handoff_work/antenna.log; exit 1; }
+
+$(ECO_HANDOFF)/zaratite.gds: $(ECO_GDS)
+	@mkdir -p $(ECO_HANDOFF)
+	cp $< $@
+
+eco-handoff: $(ECO_HANDOFF)/zaratite.lef $(ECO_HANDOFF)/zaratite.gds
+
+eco-layout: eco-handoff
+
+# ----------------------------------------------------------------------------
+# Own checks and tables of release 1.1
+# ----------------------------------------------------------------------------
+
+# The run that the tables of release 1.1 name
+ECO_RUN        ?= run 09
+ECO_SIGNOFF    := build/signoff/eco
+ECO_CHECKS     := build/checks/eco
+ECO_MANIFEST   := doc/generated/manifest_1_1.rst
+
+.PHONY: eco-final-checks eco-manifest eco-tables manifest-check eco-checks_bad
+
+# The final checks of release 1.0, on the 1.1 database and views
+eco-final-checks: eco-layout
+	FANOUT_DB=$(ECO_FINAL_DB) $(PNR) scripts/fanout_check.tcl
+	python3 scripts/fit_latency.py $(ECO_DIR)/final.v --limit 20
+	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --flow flow
+	$(MAKE) reset_xcheck RESET_XCHECK_NETLIST=$(ECO_DIR)/final.v RESET_XCHECK_DIR=$(ECO_CHECKS)/reset_xcheck
+	$(MAKE) scan_shift SCAN_SHIFT_DATABASE=$(ECO_FINAL_DB) SCAN_SHIFT_DIR=$(ECO_CHECKS)/scan_shift
+	$(MAKE) check_gating GATING_NETLIST=$(ECO_DIR)/final.v GATING_DIR=$(ECO_CHECKS)/check_gating
+	$(MAKE) check_views VIEWS_DIR=$(ECO_HANDOFF) VIEWS_WORK=$(ECO_CHECKS)/check_views \
+	    VIEWS_TABLE=$(ECO_CHECKS)/liberty_timing.rst VIEWS_RUN="$(ECO_RUN)"
+	$(MAKE) eco-frozen-check
+
+# Release 1.0's views must still be the ones that its manifest lists.
+manifest-check: handoff scripts/manifest.py
+	@mkdir -p $(ECO_CHECKS)
+	@python3 scripts/manifest.py --dir $(HANDOFF_DIR) --out $(ECO_CHECKS)/manifest_1_0.rst --run "$(RUN_NAME)"
+	@diff $(MANIFEST) $(ECO_CHECKS)/manifest_1_0.rst \
+	    || { echo "manifest-check: the views of release 1.0 differ from $(MANIFEST)"; exit 1; }
+	@echo "manifest-check: the views of release 1.0 match $(MANIFEST)"
+
+# Release 1.1's manifest says which views changed from 1.0.
+eco-manifest: eco-handoff handoff scripts/manifest.py
+	python3 scripts/manifest.py --dir $(ECO_HANDOFF) --out $(ECO_MANIFEST) --run "$(ECO_RUN)" \
+	    --previous $(MANIFEST) --previous-name "1.0" --previous-lef $(HANDOFF_DIR)/zaratite.lef
+
+# The tables of the documents describe the views handed over, now those of
+# release 1.1, from its sign-off run.
+eco-tables: eco-manifest
+	$(MAKE) check_views VIEWS_DIR=$(ECO_HANDOFF) VIEWS_WORK=$(ECO_CHECKS)/check_views VIEWS_RUN="$(ECO_RUN)"
+	$(MAKE) integration-tables INTEGRATION_RUN="$(ECO_RUN)" INTEGRATION_FLOW_DIR=$(ECO_DIR) \
+	    INTEGRATION_REPORT=$(ECO_SIGNOFF)/report.json INTEGRATION_DIR=$(ECO_CHECKS)/integration
+	$(MAKE) worst-paths WORST_PATHS_RUN="$(ECO_RUN)" WORST_PATHS_FLOW=$(ECO_DIR) \
+	    WORST_PATHS_SIGNOFF=$(ECO_SIGNOFF) WORST_PATHS_DIR=$(ECO_CHECKS)/worst_paths
+
+# ----------------------------------------------------------------------------
+# Bad inputs of the own ECO checks
+# ----------------------------------------------------------------------------
+
+# A 1.1 netlist with one gate of the road input changed from NAND to NOR must
+# stop the patch, the table of removed cells without its first cell must fail
+# its check, and so must a 1.0 manifest with one checksum changed.
+ECO_BAD := $(ECO_CHECKS)/bad
+
+eco-checks_bad: $(ECO_PATCH)
+	@mkdir -p $(ECO_BAD)
+	@awk '!done && /sg13g2_nand2_1 .u_road_input/ { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
+	    $(ECO_NETLIST) > $(ECO_BAD)/zaratite.v
+	@if python3 eco/netlist_patch.py --old $(NETLIST) --new $(ECO_BAD)/zaratite.v --routed $(FLOW_DIR)/final.v \
+	    --module u_config_registers --liberty $(ECO_LIBERTY) --out $(ECO_BAD)/patch.tcl \
+	    --report $(ECO_BAD)/patch.rpt > $(ECO_BAD)/patch.log 2>&1; then \
+	    echo "eco-checks_bad: the patch took a change outside the unit"; exit 1; fi
+	@grep -m1 "changes function outside u_config_registers" $(ECO_BAD)/patch.log
+	@awk '/^    "/ && !done { done = 1; next } { print }' $(ECO_FROZEN) > $(ECO_BAD)/removed.toml
+	@if $(MAKE) -s eco-frozen-check ECO_FROZEN=$(ECO_BAD)/removed.toml > $(ECO_BAD)/frozen.log 2>&1; then \
+	    echo "eco-checks_bad: the short table of removed cells passed"; exit 1; fi
+	@grep -m1 "differs from the patch" $(ECO_BAD)/frozen.log
+	@sed '0,/[0-9a-f]\{64\}/s//0000000000000000000000000000000000000000000000000000000000000000/' $(MANIFEST) \
+	    > $(ECO_BAD)/manifest.rst
+	@if $(MAKE) -s manifest-check MANIFEST=$(ECO_BAD)/manifest.rst > $(ECO_BAD)/manifest.log 2>&1; then \
+	    echo "eco-checks_bad: the changed manifest passed"; exit 1; fi
+	@grep -m1 "differ from" $(ECO_BAD)/manifest.log
+	@echo "eco-checks_bad: the patch, the table of removed cells and the manifest check each refused their bad input"
