@@ -176,7 +176,7 @@ eco-layout: eco-handoff
 # ----------------------------------------------------------------------------
 
 # The run that the tables of release 1.1 name
-ECO_RUN        ?= run 09
+ECO_RUN        ?= run 10
 ECO_SIGNOFF    := build/signoff/eco
 ECO_CHECKS     := build/checks/eco
 ECO_MANIFEST   := doc/generated/manifest_1_1.rst
@@ -245,3 +245,23 @@ eco-checks_bad: $(ECO_PATCH)
 	    echo "eco-checks_bad: the changed manifest passed"; exit 1; fi
 	@grep -m1 "differ from" $(ECO_BAD)/manifest.log
 	@echo "eco-checks_bad: the patch, the table of removed cells and the manifest check each refused their bad input"
+
+# ----------------------------------------------------------------------------
+# Trial of a metal-only revision change
+# ----------------------------------------------------------------------------
+
+# The revision bits of the 1.1 layout are rewired to REVISION_VALUE in a copy,
+# and sign-off's frozen check holds the result to the 1.1 base layers. It is
+# run by hand, outside make and make signoff.
+REVISION_VALUE ?= 0x12
+REVISION_DIR   := build/revision
+
+.PHONY: revision-trial
+
+revision-trial: eco-layout eco/revision_change.tcl
+	@mkdir -p $(REVISION_DIR)
+	FLOW_DIR=$(REVISION_DIR) REVISION_START_DB=$(ECO_FINAL_DB) REVISION_VALUE=$(REVISION_VALUE) \
+	    $(PNR) eco/revision_change.tcl > $(REVISION_DIR)/revision.log 2>&1 \
+	    || { tail -20 $(REVISION_DIR)/revision.log; exit 1; }
+	@cat $(REVISION_DIR)/revision.rpt
+	signoff run signoff/zaratite_revision.toml --only frozen --out $(SIGNOFF_DIR)/revision

@@ -137,5 +137,5 @@ The final checks passed on the 1.1 database and views: fit latency 17 cycles
 reset check, the scan shift through all eight chains, the gating check and
 the read-back of the 1.1 views at both corners with 0 findings. The abstract
 LEF is byte for byte that of release 1.0. Not run: the kit's extra DRC and
-density rules, as for release 1.0, and a trial of the metal-only revision
-change that the integration notes describe.
+density rules, as for release 1.0. The metal-only revision change that the
+integration notes describe was tried on this layout in run 09.

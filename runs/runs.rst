@@ -17,7 +17,8 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 05   a4ecea2   gated, sign-off, PASS  +0.659    0        +0.126      0         0      728,728      05_gated_signoff.rst
 06   0d0d00c   clean rebuild, PASS    +0.659    0        +0.126      0         0      728,728      06_clean_rebuild.rst
 07   63626e0   release 1.0, PASS      +0.659    0        +0.126      0         0      728,728      07_release.rst
-08   (ECO)     ECO 1.1, PASS          +0.680    0        +0.126      0         0      733,141      08_eco_signoff.rst
+08   a16e46b   ECO 1.1, PASS          +0.680    0        +0.126      0         0      733,141      08_eco_signoff.rst
+09   (trial)   revision, frozen only  n/a       n/a      n/a         n/a       0      733,141      09_revision_trial.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -25,7 +26,8 @@ clocks the SRAMs early. Run 03's DRC count is the router's own check; run 04's
 is the kit's deck as the sign-off command runs it.
 
 Run 08 is the ECO of release 1.1 on release 1.0's routed database, and its
-WNS and hold are sign-off's. ``paths_agreement.rst`` records how the
+WNS and hold are sign-off's. Run 09 rewired the revision bits of run 08's
+layout and ran sign-off's frozen check alone; its DRC count is the router's. ``paths_agreement.rst`` records how the
 worst-path table was brought into agreement with sign-off, on the layout and
 sign-off report of run 07.
 
