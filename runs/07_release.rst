@@ -3,7 +3,7 @@ Run 07: release 1.0
 ===================================
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit
-63626e0 (tag ``v1.0``), the release commit. It rebuilt the block from the RTL
+63626e0, the release commit. It rebuilt the block from the RTL
 to GDS and the hand-off views, ran the sign-off command with its release bars,
 the final checks and the generated tables, in 8 minutes 21 seconds on the
 15-core machine (flow at 8 threads). ``runs/07_signoff_report.txt`` holds every
