@@ -259,8 +259,12 @@ reached only through the data path.
 8 Hand-off views
 ================
 
-The hand-off views are built by ``make handoff`` (and by ``make layout`` and
-``make``) from a clean checkout of the project, into ``build/flow/handoff/``.
+The views handed over are those of release 1.1, built by ``make eco-layout``
+(and by ``make``) from a clean checkout of the project, into
+``build/eco/handoff/``. Release 1.0's views are still built by ``make
+handoff`` into ``build/flow/handoff/``, and ``make manifest-check`` holds them
+to the 1.0 manifest. The 1.1 views are written by the same scripts as the 1.0
+views, from the database of the ECO.
 Each Liberty view is written in a session with only its own corner loaded,
 from constraints without the driving cells of the ports. The netlist has the
 scan chains stitched, and the SPEF and Liberty views cover both corners.
@@ -275,7 +279,14 @@ diode beside its port buffer, so the chip's router can take each input wire
 up to the antenna limit. The views are read back by ``make check_views`` as
 the chip will read them (section 5).
 
-.. include:: generated/manifest.rst
+.. include:: generated/manifest_1_1.rst
+
+The abstract LEF of release 1.1 is the same file as that of release 1.0, so
+the chip's floorplan and routing above the block need no change. The Liberty
+views and SPEF differ because the read logic of the configuration registers
+changed, and the constraints differ only in the registers that the port
+budgets of ``at_mean_arrival`` count from. The manifest of release 1.0 is kept
+in ``doc/generated/manifest.rst``.
 
 
 9 Checks left to the chip
@@ -290,3 +301,38 @@ The block's sign-off leaves the checks below to the chip.
   checks must take them with the kit's own views.
 - The IR drop is fed at the block's pins as ideal supplies, so the drop of the
   chip's grid above them is not in the block's figure (section 6).
+
+
+10 Identity and metal-only changes
+==================================
+
+Software identifies the block by the IDENTITY register at 0x001C (interface
+specification, section 5). Release 1.1 reads 0x5A530011, and release 1.0
+answers DECERR. The driver reads IDENTITY once after the AXI reset, before it
+loads the tables, and keeps the revision to choose among the features of the
+releases.
+
+The revision bits can be changed without new base layers. Each bit ``i`` has a
+tie-high cell ``u_config_registers.revision_bits[i].u_tie.u_high`` and a
+tie-low cell ``...u_tie.u_low`` side by side, and the gate that reads the bit
+is wired to one of them. A revision change is made on the routed 1.1 database
+as follows.
+
+1. For each bit that changes, take the reading gate's input pin off the net of
+   the tie cell it uses and connect it to the net of the other tie cell of the
+   pair. No cell is added, removed or moved.
+2. Destroy the wires of the two nets of each changed pair, route them again
+   incrementally and check that no other net changed.
+3. Run sign-off with a ``[frozen]`` table whose ``keep`` holds
+   ``base_layers``, ``placement``, ``pins``, ``pin_order`` and ``outline``, so
+   that it proves the change metal-only, with the new RTL's synthesis as
+   ``files.synth``.
+
+The spare cells of specification section 11.3 serve a metal-only fix of the
+logic in the same way: a spare gate's inputs are taken off its tie net and
+wired to the fix's nets, and its output to the loads. Their names are
+``spare_<row>_<column>_<kind>`` (kinds ``nand2``, ``nor2``, ``inv``, ``buf``,
+``mux2``, ``a21o``), and ``build/eco/spares.rpt`` lists each group with its
+place. There are 41 groups of 6 gates and 2 tie cells, 328 cells of
+2,975.6 um2 (run 08). No spare flip-flop is placed.
+

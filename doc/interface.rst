@@ -199,6 +199,8 @@ Address          Name              Access       Reset       Content
 0x0010           TRACK_COUNT       RO           0x0         tracks sent on the track port
 0x0014           EVENT_COUNT       RO           0x0         end-of-event words sent on the track port
 0x0018           WINDOW            RO           depth       ``WINDOW_DEPTH``
+0x001C           IDENTITY          RO           0x5A530011  bits 31:16 block code 0x5A53, bits 15:8 variant
+                                                            0x00, bits 7:0 revision 0x11
 0x1000-0x17FC    MAP               RW, table                road map word ``n`` at 0x1000 + 4n
 0x2000-0x2FFC    CONST_A           RW, table                bank A entry ``{set, step}`` at 0x2000 + 8 x entry,
                                                             bits 31:0 at +0 and bits 63:32 at +4
@@ -215,6 +217,17 @@ the event being screened. ``hit_overflow`` is set by each dropped hit. The
 32-bit counters wrap at 2^32, and all counters are cleared only by the core
 reset. The tables are not cleared by any reset, and their contents are
 undefined after power-up.
+
+IDENTITY tells software which block and which release it talks to. The block
+code 0x5A53 is the same in every release and variant of this block. The
+variant is 0 for this block, and a derived block with other sizes gets its own
+variant number. The revision counts releases, with the major release in bits
+7:4 and the minor release in bits 3:0, so release 1.1 reads 0x11. IDENTITY
+does not depend on any reset. Release 1.0 has no IDENTITY register and answers
+an access to 0x001C with DECERR, so software reads 0x001C first and takes a
+DECERR as release 1.0. It compares the block code and the variant for
+equality, and the revision for a minimum, before it relies on a feature that a
+later release added.
 
 The responses are as follows.
 
@@ -265,6 +278,9 @@ below.
      - The bit stays set.
    * - A counter read in a cycle in which the counter changes
      - The read returns the value before the change.
+   * - A write to IDENTITY and a read of it waiting together
+     - The write is accepted first, gets OKAY and changes nothing. The read
+       returns 0x5A530011.
    * - Hit store write and read
      - They always use different halves. A writer writes a half only until
        it closes it, and the generator reads a half only after all five

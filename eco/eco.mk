@@ -256,7 +256,7 @@ eco-checks_bad: $(ECO_PATCH)
 REVISION_VALUE ?= 0x12
 REVISION_DIR   := build/revision
 
-.PHONY: revision-trial
+.PHONY: revision-trial eco-picture
 
 revision-trial: eco-layout eco/revision_change.tcl
 	@mkdir -p $(REVISION_DIR)
@@ -265,3 +265,11 @@ revision-trial: eco-layout eco/revision_change.tcl
 	    || { tail -20 $(REVISION_DIR)/revision.log; exit 1; }
 	@cat $(REVISION_DIR)/revision.rpt
 	signoff run signoff/zaratite_revision.toml --only frozen --out $(SIGNOFF_DIR)/revision
+
+# ----------------------------------------------------------------------------
+# Picture of release 1.1 for the README
+# ----------------------------------------------------------------------------
+
+eco-picture: $(ECO_FINAL_DB) flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
+	    openroad -exit -no_init flow/final_picture.tcl > $(ECO_DIR)/readme_picture.log 2>&1

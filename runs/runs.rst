@@ -18,7 +18,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 06   0d0d00c   clean rebuild, PASS    +0.659    0        +0.126      0         0      728,728      06_clean_rebuild.rst
 07   63626e0   release 1.0, PASS      +0.659    0        +0.126      0         0      728,728      07_release.rst
 08   a16e46b   ECO 1.1, PASS          +0.680    0        +0.126      0         0      733,141      08_eco_signoff.rst
-09   (trial)   revision, frozen only  n/a       n/a      n/a         n/a       0      733,141      09_revision_trial.rst
+09   e0ba9b9   revision, frozen only  n/a       n/a      n/a         n/a       0      733,141      09_revision_trial.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which

@@ -12,71 +12,94 @@ tracks before they leave on the 64-bit track port. The specification is in
 
 ![Routed block](doc/layout.png)
 
-Release 1.0 of the block passed the full sign-off run with its release bars
-(SIGNOFF PASS, run 07 in [runs/](runs/runs.rst)), rebuilt from a clean
-checkout of commit 63626e0. Its RTL (commit c23c2e5) gates every register
-group that does not load on every cycle. Nothing stands open in
-`signoff/pending`. The figures below are from run 07, which gave the same
-figures as runs 05 and 06 of the same design.
+Release 1.1 is the block handed over. It adds the IDENTITY register at
+0x001C and 41 groups of spare cells to release 1.0, as a functional ECO on
+the routed 1.0 layout: pins, outline, clock tree and the place and size of
+every 1.0 cell are kept. Both releases passed the full sign-off run (SIGNOFF
+PASS), release 1.1 with sign-off's `frozen` check against the 1.0 layout
+(run 08 in [runs/](runs/runs.rst)). Nothing stands open in `signoff/pending`.
+The figures below are from run 08 unless a row says otherwise.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.317 ns, setup at slow 1.08 V 125 C with 5% OCV and 250 ps | setup slack +0.659 ns (func), +12.99 ns (shift) | sign-off, run 07 |
-| hold | slow and fast corners, 50 ps | +0.325 ns slow, +0.126 ns fast | sign-off, run 07 |
-| AXI4-Lite clock | 16.634 ns, synchronous | met in both modes, with 100 ps more uncertainty on crossings | sign-off, run 07 |
-| port budgets | road 65%, hits 45%, tracks 40%, AXI half period | met at both corners | sign-off, run 07 |
-| throughput | 7.0 cycles per fit | 7.000 at WINDOW_DEPTH 16 and 8 | bench workload, run 07 |
-| fit latency | at most 20 cycles | 17 cycles on the final netlist | `make final-checks`, run 07 |
-| fitter fanout | at most 24 sink pins | 19 on the final database | `make final-checks`, run 07 |
-| outline | 3:2, 53% at RTL freeze | 2266.11 x 1510.74 um die (3,423,503 um2), 53.1% at freeze, 54.9% routed | sign-off goal, run 07 |
-| cells | about 27,400 (corrected from 31,000), at most 55,000 | 25,152 synthesized, 38,978 placed | sign-off, run 07 |
-| clock gating | throughout | 114 gates, 5,304 of 6,781 registers (78.2%); the rest listed by group in the specification, section 8.2 | `make final-checks`, run 07 |
-| scan | full scan | 8 chains, 6,781 flip-flops, shift simulated through every chain | `make final-checks`, run 07 |
-| static IR drop | within 3% per rail | 0.086% (fed at the block's TopMetal1 pins) | sign-off, run 07 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | check_floorplan, run 07 |
-| DRC, LVS | clean | 0 markers (main rules), LVS pass | sign-off, run 07 |
-| power | | 18.09 mW on the workload (clock 5.68 mW) | sign-off, run 07 |
+| core clock | 8.317 ns, setup at slow 1.08 V 125 C with 5% OCV and 250 ps | setup slack +0.680 ns (func), +13.02 ns (shift) | sign-off, run 08 |
+| hold | slow and fast corners, 50 ps | +0.324 ns slow, +0.126 ns fast | sign-off, run 08 |
+| AXI4-Lite clock | 16.634 ns, synchronous | met in both modes, with 100 ps more uncertainty on crossings | sign-off, run 08 |
+| port budgets | road 65%, hits 45%, tracks 40%, AXI half period | met at both corners | sign-off, run 08 |
+| throughput | 7.0 cycles per fit | 7.000 | bench workload, run 08 |
+| fit latency | at most 20 cycles | 17 cycles on the final netlist | `make eco-final-checks`, run 08 |
+| fitter fanout | at most 24 sink pins | 19 on the final database | `make eco-final-checks`, run 08 |
+| outline | 3:2, 53% at RTL freeze | 2266.11 x 1510.74 um die (3,423,503 um2), 53.1% at freeze, 55.1% routed | sign-off goal, run 08 |
+| cells | about 27,400 (corrected from 31,000), at most 55,000 | 25,149 synthesized, 39,438 placed | sign-off, run 08 |
+| clock gating | throughout | 114 gates, 5,304 of 6,781 registers (78.2%); the rest listed by group in the specification, section 8.2 | `make eco-final-checks`, run 08 |
+| scan | full scan | 8 chains, 6,781 flip-flops, shift simulated through every chain | `make eco-final-checks`, run 08 |
+| static IR drop | within 3% per rail | 0.086% (fed at the block's TopMetal1 pins) | sign-off, run 08 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | check_floorplan, run 08 |
+| DRC, LVS | clean | 0 markers (main rules), LVS pass | sign-off, run 08 |
+| power | | 18.11 mW on the workload (clock 5.69 mW) | sign-off, run 08 |
 
 The planned size was corrected after the RTL freeze: the customer's estimate
 was 31,000 cells, but the fitter needed 8,674 cells against the 12,500
 planned, and no function was added or cut (specification, section 11.1).
 
-## Release 1.0
+## Releases
 
-| item | value |
-|---|---|
-| version | 1.0 (tag `v1.0`) |
-| release commit | 63626e0 |
-| sign-off run | run 07: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with 30 checks, 8 min 21 s ([record](runs/07_release.rst)) |
-| views | GDS with the SRAMs merged, abstract LEF with antenna figures, Liberty at 1.08 V 125 C and 1.32 V -40 C, netlist, SPEF at both corners, SDC of `func` and `shift`, built by `make handoff` into `build/flow/handoff/` |
-| manifest | [doc/generated/manifest.rst](doc/generated/manifest.rst), sizes and SHA-256 of the nine views; the release rebuild gave the same checksums |
-| integration notes | [doc/integration.rst](doc/integration.rst) |
+Each release is named by its commit. The repository keeps no tags.
+
+| release | commit | sign-off run | what changed | views |
+|---|---|---|---|---|
+| 1.0 | 63626e0 | run 07: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with 30 checks ([record](runs/07_release.rst)) | first release | `make handoff` into `build/flow/handoff/`; [manifest](doc/generated/manifest.rst), which `make manifest-check` still holds them to |
+| 1.1 | a16e46b (ECO), release run pending | run 08: full sign-off of `signoff/zaratite_eco.toml` with `--record`, SIGNOFF PASS with 30 checks, `frozen` passing ([record](runs/08_eco_signoff.rst)) | IDENTITY register at 0x001C (0x5A530011), revision bits from tie-cell pairs, 41 spare-cell groups | `make eco-layout` into `build/eco/handoff/`; [manifest](doc/generated/manifest_1_1.rst) with the views that changed from 1.0 |
+
+Release 1.1 against release 1.0 (runs 07 and 08):
+
+| figure | 1.0 | 1.1 |
+|---|---|---|
+| cells added / removed by the ECO | | 591 (153 patch, 110 repair, 328 spare) / 131 |
+| 1.0 cells moved / resized | | 0 / 0 |
+| nets rerouted | | 810 |
+| spare cells | none | 41 groups of 6 gates and 2 tie cells, 328 cells, 2,975.6 um2 |
+| setup slack, func slow | +0.659 ns | +0.680 ns |
+| hold slack, slow / fast | +0.325 / +0.126 ns | +0.324 / +0.126 ns |
+| placed cells, cell area | 38,978, 728,728 um2 | 39,438, 733,141 um2 |
+| clock skew | 0.246 ns | 0.252 ns |
+| power | 18.09 mW | 18.11 mW |
+| abstract LEF | | unchanged, byte for byte |
+
+The metal-only change of the revision bits was tried on the 1.1 layout (run
+09, `make revision-trial`): sign-off's `frozen` check kept the base layers.
+The integration notes give the procedure ([section 10](doc/integration.rst)).
 
 ## What is closed and what is open
 
 Closed: the specification, reference model, protocol models, RTL with clock
-gating throughout, testbench (12 runs, 99.4% of lines and 97.9% of branches,
-30 of 30 and 16 of 20 mutants caught), constraints, the flow from synthesis
-to GDS with its ECO stage, the hand-off views with their read-back check, the
-integration notes, the worst paths by group, and the full sign-off run.
+gating throughout, testbench (12 runs, 99.45% of lines and 97.92% of
+branches, 30 of 30 and 16 of 20 mutants caught on release 1.1), constraints,
+the flow from synthesis to GDS with its ECO stage, the hand-off views with
+their read-back check, the integration notes, the full sign-off runs of both
+releases, the functional ECO of release 1.1 with its spare cells, and the
+worst-path table, which now agrees with sign-off on every compared path
+([runs/paths_agreement.rst](runs/paths_agreement.rst)).
 
 Open, with the reason. No check fails, so `signoff/pending` is empty and the
 testbench has no pending list; the items below are limits of what was run
 and weaknesses that no check fails on.
 
 - The four control mutants that survive cannot be seen at the ports within
-  the specification (run 05 lists them).
+  the specification (run 05 lists them; run 08 found the same four).
 - The IR drop is fed at the block's own pins, so the chip's grid above them is
   not in the figure. The kit's extra DRC rules and density rules were not run,
   and the SRAMs are black boxes to DRC and LVS.
 - 1,477 registers stay on the free clocks: pipeline registers that load on
   every cycle, synchronizers and groups of fewer than four bits (listed in the
   specification, section 8.2).
-- The project's own path report times the fit lane's accumulate path 0.38 ns
-  more pessimistically than sign-off from the same parasitics, and the cause
-  was not found (run 05).
+- The flow and the hand-off Liberty views read the kit's cell Liberty, whose
+  input capacitance ranges make late paths slower and early paths faster than
+  sign-off, which reads the flow platform's copy. The flow's own slack is
+  therefore pessimistic (0.38 ns on the accumulate path), and so are the
+  block's Liberty views by an amount that was not measured.
 - Five of 22,751 compare points of the RTL check rest on random cycles, not
   on a proof.
 - The read-back of the Liberty views counts the port budgets from the block's
@@ -84,6 +107,14 @@ and weaknesses that no check fails on.
   arrival at the registers, about 0.10 ns earlier at the slow corner. The
   read-back is therefore up to 0.10 ns optimistic for output setup and input
   hold, and as much pessimistic for input setup and output hold.
+- The netlist patch proves the changed unit's register inputs by SAT, but
+  looks at the rest of the block by random patterns only. A change outside the
+  unit that random patterns miss would be left to sign-off's equivalence
+  check, which compares the patched netlist with the 1.1 synthesis.
+- No spare flip-flop is placed (specification, section 11.3), so a fix that
+  needs a register changes the base layers.
+- The revision trial (run 09) ran sign-off's `frozen` check alone. Its RTL was
+  not built, so its function, timing, DRC and LVS were not checked.
 - The window's outcome for chains of matching tracks follows their arrival
   order, as the specification states (section 7).
 - An AXI access accepted on the same `aclk` edge at which a core reset is
@@ -96,26 +127,29 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the reference model's tests, checks the generated cases, runs the
-sign-off command's lock, design, bench, coverage and mutant checks, the layout
-flow through detailed placement with the floorplan, fanout, flow, latency and
-clock gating checks, the sign-off command's early check on the placed design,
-and the equivalence of the stitched netlist with the RTL. It takes about five
-minutes.
+sign-off command's lock, design, bench, coverage and mutant checks on both
+releases, the layout flow through detailed placement with the floorplan,
+fanout, flow, latency and clock gating checks, the sign-off command's early
+check on the placed design, and the equivalence of the stitched netlist with
+the RTL.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | rebuilds every result from committed files, to GDS and the hand-off views |
-| `make signoff` | builds to GDS, runs the full sign-off command and the own checks on the final database, and writes the generated tables of the documents again (`SIGNOFF_FLAGS=--release` for a release) |
-| `make layout` | the flow to GDS, hand-off views (`build/flow/handoff/`) and picture |
-| `make bench-all`, `make bench-alt-all` | the twelve bench runs at WINDOW_DEPTH 16 and 8 |
+| `make` | rebuilds every result from committed files: release 1.0 to GDS and its views, then the ECO of release 1.1 and its views |
+| `make signoff` | builds both releases, runs the full sign-off command on each (`signoff/zaratite.toml`, `signoff/zaratite_eco.toml`) and the own checks on both final databases, and writes the generated tables of the documents again from release 1.1 (`SIGNOFF_FLAGS=--release` for a release) |
+| `make layout`, `make handoff` | release 1.0 to GDS and its views in `build/flow/handoff/` |
+| `make eco-layout` | the ECO of release 1.1 on the 1.0 database, to GDS and its views in `build/eco/handoff/` |
+| `make final-checks`, `make eco-final-checks` | fanout, latency, floorplan, reset, scan shift, clock gating and view read-back checks on each release's final database |
+| `make manifest-check`, `make eco-manifest` | hold the 1.0 views to their manifest; write the 1.1 manifest with the views that changed |
+| `make revision-trial` | the metal-only revision change on a copy of the 1.1 layout, judged by sign-off's `frozen` check |
+| `make bench-all`, `make bench-alt-all` | the twelve bench runs of release 1.0 at WINDOW_DEPTH 16 and 8 |
 | `make model` | the protocol models (outside CI) |
-| `make final-checks` | fanout, latency, floorplan, reset, scan shift, clock gating and view read-back checks on the final database |
-| `make handoff`, `make manifest` | the hand-off views in `build/flow/handoff/` and their list with checksums (doc/generated/manifest.rst) |
-| `make worst-paths`, `make integration-tables` | the worst path of each timing group (runs/worst_paths.rst) and the measured tables of the integration notes |
+| `make worst-paths`, `make integration-tables` | the worst path of each timing group against sign-off (runs/worst_paths.rst) and the measured tables of the integration notes |
 
 The project needs the installed `signoff` command (the project's sign-off),
 the design tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
-Verilator, KLayout, rumur (for `make model`) and the IHP SG13G2 PDK under
+Verilator, KLayout, rumur (for `make model`), the Python package
+`python-sat` (for the ECO's netlist patch) and the IHP SG13G2 PDK under
 `$PDK_ROOT`.
