@@ -215,8 +215,9 @@ The revised plan was reviewed again. Its three cases are listed below.
 3 Findings on the implementation
 ================================
 
-The findings on the routed block of run 04, held against the requirements,
-and their answers are listed below.
+The findings on the routed block of run 04 (I1 to I4) and on release 1.0
+(I5 and I6), held against the requirements, and their answers are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -283,4 +284,29 @@ and their answers are listed below.
        to 55,000. The frozen outline is a sign-off goal on the die area
        (section 11.1).
      - sign-off checks size and goals, run 05
+     - passed
+   * - I5
+     - The README and the record of release 1.0 named a release tag, but the
+       repository holds no tags, so a reader could not find the release by
+       that name.
+     - low
+     - Each release is named by its commit, in the README's release table
+       and in its run record, and the documents name no tag.
+     - the README's release table; records of runs 07 and 10
+     - passed
+   * - I6
+     - The worst-path table of release 1.0 gave the fit lane's accumulate
+       path +0.413 ns where sign-off gave +0.794 ns, and the recovery path
+       80 ps below sign-off, from the same parasitics, with no cause given.
+     - medium
+     - The cause was the kit's cell Liberty, revision 0.1.4, whose input
+       pin capacitance ranges the timer reads as larger late and smaller
+       early loads; sign-off reads the flow platform's revision 0.1.3. The
+       table is now timed in OpenROAD on the DEF that sign-off reads, with
+       the platform's Liberty, and checked against sign-off's slacks
+       (``runs/paths_agreement.rst``). The flow's own timing and the
+       hand-off Liberty models still read revision 0.1.4 (open).
+     - ``make worst-paths`` stops when a path differs from sign-off by more
+       than 10 ps, with its bad inputs (``make worst-paths_agreement_bad``);
+       section 5 of ``runs/worst_paths.rst``
      - passed
