@@ -64,22 +64,32 @@ ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
                $(foreach macro,2P_512x32 1P_512x32 1P_512x64, \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 
-$(ECO_PATCH): eco/netlist_patch.py $(NETLIST) $(ECO_NETLIST) $(FINAL_DB)
+# The patch proves its equalities with the SAT solver of python-sat, which
+# is installed from requirements.txt where it is missing.
+$(ECO_STAMPS)/python.md5: requirements.txt
+	@mkdir -p $(ECO_STAMPS)
+	@python3 -c 'import pysat' 2> /dev/null || python3 -m pip install -q -r requirements.txt
+	@python3 -c 'import pysat' || { echo "python-sat is missing: python3 -m pip install -r requirements.txt"; exit 1; }
+	@md5sum requirements.txt > $@
+
+$(ECO_PATCH): eco/netlist_patch.py $(NETLIST) $(ECO_NETLIST) $(FINAL_DB) $(ECO_STAMPS)/python.md5
 	python3 eco/netlist_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --routed $(FLOW_DIR)/final.v \
 	    --module u_config_registers --liberty $(ECO_LIBERTY) --out $@ --report $(ECO_DIR)/patch.rpt \
-	    --frozen $(ECO_DIR)/$(notdir $(ECO_FROZEN)) > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
+	    --frozen $(ECO_REMOVED) > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
 
 eco-patch: $(ECO_PATCH)
 
 # The cells that the patch removes are named in the sign-off configuration.
 # The committed table must be the one that the patch writes today.
-ECO_FROZEN ?= signoff/zaratite_eco_removed.toml
+ECO_FROZEN  ?= signoff/zaratite_eco_removed.toml
+ECO_REMOVED := $(ECO_DIR)/zaratite_eco_removed.toml
 
 eco-frozen: $(ECO_PATCH)
-	cp $(ECO_DIR)/$(notdir $(ECO_FROZEN)) $(ECO_FROZEN)
+	cp $(ECO_REMOVED) $(ECO_FROZEN)
 
 eco-frozen-check: $(ECO_PATCH)
-	@diff $(ECO_FROZEN) $(ECO_DIR)/$(notdir $(ECO_FROZEN)) \
+	@test -s $(ECO_REMOVED) || { echo "eco-frozen-check: the patch wrote no $(ECO_REMOVED)"; exit 1; }
+	@diff $(ECO_FROZEN) $(ECO_REMOVED) \
 	    || { echo "eco-frozen-check: $(ECO_FROZEN) differs from the patch; run make eco-frozen"; exit 1; }
 	@echo "eco-frozen-check: $(ECO_FROZEN) names the $$(grep -c '^    \"' $(ECO_FROZEN)) cells that the patch removes"
 
@@ -273,3 +283,24 @@ revision-trial: eco-layout eco/revision_change.tcl
 eco-picture: $(ECO_FINAL_DB) flow/final_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
 	    openroad -exit -no_init flow/final_picture.tcl > $(ECO_DIR)/readme_picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Trial of a spare flip-flop in each group
+# ----------------------------------------------------------------------------
+
+# The functional ECO is run again in a copy with a flip-flop in each spare
+# group, tied as spares.tcl describes, and sign-off's constraint, equivalence
+# and frozen checks judge the routed result. It is run by hand, outside make
+# and make signoff, and its verdict is recorded in runs/.
+SPARE_FLOP_DIR := build/spare_flop
+
+.PHONY: spare-flop-trial
+
+spare-flop-trial: $(ECO_PATCH) $(FINAL_DB) eco/spare_flop_trial.tcl eco/functional_eco.tcl
+	@mkdir -p $(SPARE_FLOP_DIR)
+	-FLOW_DIR=$(SPARE_FLOP_DIR) ECO_START_DB=$(FINAL_DB) ECO_PATCH=$(ECO_PATCH) \
+	    $(PNR) eco/spare_flop_trial.tcl > $(SPARE_FLOP_DIR)/functional_eco.log 2>&1
+	@tail -3 $(SPARE_FLOP_DIR)/functional_eco.log
+	@test -f $(SPARE_FLOP_DIR)/09_detail_route.def || { echo "spare-flop-trial: no routed DEF"; exit 1; }
+	-signoff run $(ECO_SIGNOFF_CONFIG) -D layout=$(SPARE_FLOP_DIR)/09_detail_route.def \
+	    --only constrained,equiv,frozen --out $(SIGNOFF_DIR)/spare_flop

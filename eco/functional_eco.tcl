@@ -396,6 +396,7 @@ while {[sta::worst_slack -max -corner slow] < $setup_target && $repair_rounds < 
     slack_line "repair round $repair_rounds, extracted"
 }
 set rerouted [lsort -unique $rerouted]
+set setup_slack [sta::worst_slack -max -corner slow]
 
 set violations 0
 if {[file exists $eco_dir/09_route_drc.rpt]} {
@@ -444,6 +445,7 @@ puts $report [format "%-36s %d" "cells moved" [llength $moved]]
 puts $report [format "%-36s %d" "nets without pins removed" $dropped_nets]
 puts $report [format "%-36s %d" "nets routed anew" [llength $rerouted]]
 puts $report [format "%-36s %d" "setup repair rounds" $repair_rounds]
+puts $report [format "%-36s %.3f" "setup WNS, slow corner (ns)" $setup_slack]
 puts $report [format "%-36s %d" "antenna repair rounds" $antenna_rounds]
 puts $report [format "%-36s %d" "antenna violations" $antennas]
 puts $report [format "%-36s %d" "routing violations" $violations]
@@ -457,6 +459,6 @@ close $report
 report_checks -path_delay max -corner slow -through [get_pins u_config_registers.response*/D] \
     -group_path_count 3 -format end >> $eco_dir/09_functional_eco.rpt
 
-if {$violations > 0 || $antennas > 0} {
-    error "functional ECO: $violations routing and $antennas antenna violations left"
+if {$violations > 0 || $antennas > 0 || $setup_slack < 0.0} {
+    error "functional ECO: $violations routing and $antennas antenna violations, setup WNS $setup_slack ns"
 }

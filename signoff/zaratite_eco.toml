@@ -9,9 +9,13 @@ patience = 4
 # aclk is clk divided by two at the source and phase aligned at the pins
 related_clocks = [["clk", "aclk"]]
 
+# The spare flip-flop trial points layout at its own DEF (-D layout=...)
+[vars]
+layout = "build/eco/final.def"
+
 [files]
 synth = "build/eco/synth/zaratite.v"
-def   = "build/eco/final.def"
+def   = "$layout"
 gds   = "build/eco/zaratite.gds"
 
 # ----------------------------------------------------------------------------
