@@ -51,11 +51,80 @@ diff -ruN a/tb/zaratite_tb.sv b/tb/zaratite_tb.sv
      write_expect(STATUS_ADDRESS, 32'hE, 4'h0, OKAY);
      check_status("overflow, STATUS written with no strobe");
      write_expect(STATUS_ADDRESS, 32'h8, 4'hF, OKAY);
-@@ -1643,10 +1658,22 @@
+@@ -1643,10 +1658,93 @@
      read_expect(TRACK_COUNT_ADDRESS, 32'h0, 32'hFFFFFFFF, OKAY);
      read_expect(EVENT_COUNT_ADDRESS, 32'h0, 32'hFFFFFFFF, OKAY);
      read_expect(WINDOW_ADDRESS, window_depth, 32'hFFFFFFFF, OKAY);
 +    read_expect(IDENTITY_ADDRESS, IDENTITY_VALUE, 32'hFFFFFFFF, OKAY);
++  endtask
++
++  // A write and a read of one address presented on the same aclk edge. The
++  // write must be accepted at an earlier edge than the read, and the read
++  // must return the expected data.
++  task automatic write_read_together(input logic [15:0] address, input logic [31:0] data,
++                                     input logic [31:0] expected);
++    int          edges;
++    int          write_edge;
++    int          read_edge;
++    logic        write_answered;
++    logic        read_answered;
++    logic [1:0]  write_response;
++    logic [1:0]  read_response;
++    logic [31:0] read_data;
++
++    wait (!axi_busy);
++    align_aclk();
++    axi_busy = 1'b1;
++    axi_awaddr = address;
++    axi_wdata = data;
++    axi_wstrb = 4'hF;
++    axi_araddr = address;
++    axi_awvalid = 1'b1;
++    axi_wvalid = 1'b1;
++    axi_arvalid = 1'b1;
++    axi_bready = 1'b1;
++    axi_rready = 1'b1;
++    edges = 0;
++    write_edge = -1;
++    read_edge = -1;
++    write_answered = 1'b0;
++    read_answered = 1'b0;
++    while (!(write_answered && read_answered) && edges < 400) begin
++      if (axi_awvalid && axi_awready === 1'b1 && axi_wready === 1'b1) write_edge = edges;
++      if (axi_arvalid && axi_arready === 1'b1) read_edge = edges;
++      if (axi_bvalid === 1'b1 && !write_answered) begin
++        write_response = axi_bresp;
++        write_answered = 1'b1;
++      end
++      if (axi_rvalid === 1'b1 && !read_answered) begin
++        read_response = axi_rresp;
++        read_data = axi_rdata;
++        read_answered = 1'b1;
++      end
++      wait_aclk(1);
++      edges++;
++      if (write_edge >= 0) begin
++        axi_awvalid = 1'b0;
++        axi_wvalid = 1'b0;
++      end
++      if (read_edge >= 0) axi_arvalid = 1'b0;
++    end
++    axi_awvalid = 1'b0;
++    axi_wvalid = 1'b0;
++    axi_arvalid = 1'b0;
++    axi_bready = 1'b0;
++    axi_rready = 1'b0;
++    axi_busy = 1'b0;
++
++    check(write_answered && read_answered, $sformatf("write and read of %h together: no response", address));
++    check(write_edge >= 0 && read_edge > write_edge,
++          $sformatf("write and read of %h together: write accepted at edge %0d, read at %0d",
++                    address, write_edge, read_edge));
++    check(write_response === OKAY, $sformatf("write and read of %h together: write response %0d",
++                                             address, write_response));
++    check(read_response === OKAY && read_data === expected,
++          $sformatf("write and read of %h together: read %h response %0d, expected %h",
++                    address, read_data, read_response, expected));
 +  endtask
 +
 +  // IDENTITY between its two neighbours, before and after a write to it
@@ -67,6 +136,8 @@ diff -ruN a/tb/zaratite_tb.sv b/tb/zaratite_tb.sv
 +    read_expect(IDENTITY_ADDRESS, IDENTITY_VALUE, 32'hFFFFFFFF, OKAY);
 +    read_expect(WINDOW_ADDRESS, window_depth, 32'hFFFFFFFF, OKAY);
 +    read_expect(UNMAPPED_ADDRESS, 32'h0, 32'hFFFFFFFF, DECERR);
++    write_read_together(IDENTITY_ADDRESS, 32'hFFFFFFFF, IDENTITY_VALUE);
++    read_expect(IDENTITY_ADDRESS, IDENTITY_VALUE, 32'hFFFFFFFF, OKAY);
    endtask
  
    task automatic register_access();
@@ -75,7 +146,7 @@ diff -ruN a/tb/zaratite_tb.sv b/tb/zaratite_tb.sv
  
      registers_after_reset();
  
-@@ -1669,21 +1696,21 @@
+@@ -1669,21 +1767,21 @@
      write_expect(TRACK_COUNT_ADDRESS, 32'hFFFFFFFF, 4'hF, OKAY);
      write_expect(EVENT_COUNT_ADDRESS, 32'hFFFFFFFF, 4'hF, OKAY);
      write_expect(WINDOW_ADDRESS, 32'hFFFFFFFF, 4'hF, OKAY);
