@@ -101,6 +101,7 @@ signoff: layout eco-layout
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
 	$(MAKE) final-checks || status=1; \
 	$(MAKE) eco-final-checks || status=1; \
+	$(MAKE) eco-checks_bad spares_bad || status=1; \
 	$(MAKE) run-tables || status=1; \
 	exit $$status
 

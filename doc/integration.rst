@@ -318,21 +318,28 @@ tie-low cell ``...u_tie.u_low`` side by side, and the gate that reads the bit
 is wired to one of them. A revision change is made on the routed 1.1 database
 as follows.
 
-1. For each bit that changes, take the reading gate's input pin off the net of
+1. Change the revision value in the RTL of the release and synthesize it, so
+   that the RTL, the synthesized netlist and the layout agree.
+2. For each bit that changes, take the reading gate's input pin off the net of
    the tie cell it uses and connect it to the net of the other tie cell of the
-   pair. No cell is added, removed or moved.
-2. Destroy the wires of the two nets of each changed pair, route them again
-   incrementally and check that no other net changed.
-3. Run sign-off with a ``[frozen]`` table whose ``keep`` holds
-   ``base_layers``, ``placement``, ``pins``, ``pin_order`` and ``outline``, so
-   that it proves the change metal-only, with the new RTL's synthesis as
-   ``files.synth``.
+   pair. No cell is added, removed or moved. ``eco/revision_change.tcl`` does
+   this and the next step (``make revision-trial``).
+3. Destroy the wires of the two nets of each changed pair and route them again
+   incrementally. The router must report no violation.
+4. Run the full sign-off with a ``[frozen]`` table whose ``keep`` holds
+   ``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline`` and
+   ``clock_tree``, and with the new synthesis as ``files.synth``. The frozen
+   check proves the change metal-only, and its ``nets_rerouted`` figure must
+   equal twice the number of changed bits.
 
 The spare cells of specification section 11.3 serve a metal-only fix of the
-logic in the same way: a spare gate's inputs are taken off its tie net and
+logic in the same way: a spare cell's inputs are taken off its tie net and
 wired to the fix's nets, and its output to the loads. Their names are
 ``spare_<row>_<column>_<kind>`` (kinds ``nand2``, ``nor2``, ``inv``, ``buf``,
-``mux2``, ``a21o``), and ``build/eco/spares.rpt`` lists each group with its
-place. There are 41 groups of 6 gates and 2 tie cells, 328 cells of
-2,975.6 um2 (run 08). No spare flip-flop is placed.
-
+``mux2``, ``a21o`` and ``flop``), and ``doc/generated/spare_groups.rst``
+lists each group with its place. There are 66 groups of 7 cells and 3 tie
+cells, 660 cells of 9,460.3 um2 (run 11). A spare flip-flop is used by moving
+its ``CLK`` pin to a clock-tree leaf net near the group and its ``RESET_B`` pin
+to the block reset, and its scan pins stay tied unless a scan chain is rewired
+through it. The flip-flop then becomes a sink of the clock tree, so the fix's
+sign-off keeps ``clock_tree`` only with that flip-flop under ``except``.

@@ -75,7 +75,7 @@ $(ECO_STAMPS)/python.md5: requirements.txt
 $(ECO_PATCH): eco/netlist_patch.py $(NETLIST) $(ECO_NETLIST) $(FINAL_DB) $(ECO_STAMPS)/python.md5
 	python3 eco/netlist_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --routed $(FLOW_DIR)/final.v \
 	    --module u_config_registers --liberty $(ECO_LIBERTY) --out $@ --report $(ECO_DIR)/patch.rpt \
-	    --frozen $(ECO_REMOVED) > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
+	    --frozen $(ECO_REMOVED) --frozen-flops 'spare_*_flop' > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
 
 eco-patch: $(ECO_PATCH)
 
@@ -91,7 +91,7 @@ eco-frozen-check: $(ECO_PATCH)
 	@test -s $(ECO_REMOVED) || { echo "eco-frozen-check: the patch wrote no $(ECO_REMOVED)"; exit 1; }
 	@diff $(ECO_FROZEN) $(ECO_REMOVED) \
 	    || { echo "eco-frozen-check: $(ECO_FROZEN) differs from the patch; run make eco-frozen"; exit 1; }
-	@echo "eco-frozen-check: $(ECO_FROZEN) names the $$(grep -c '^    \"' $(ECO_FROZEN)) cells that the patch removes"
+	@echo "eco-frozen-check: $(ECO_FROZEN) names the $$(grep '^    \"' $(ECO_FROZEN) | grep -vc 'spare_') cells that the patch removes, and the spare flip-flops"
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -186,24 +186,29 @@ eco-layout: eco-handoff
 # ----------------------------------------------------------------------------
 
 # The run that the tables of release 1.1 name
-ECO_RUN        ?= run 10
+ECO_RUN        ?= run 11
 ECO_SIGNOFF    := build/signoff/eco
 ECO_CHECKS     := build/checks/eco
 ECO_MANIFEST   := doc/generated/manifest_1_1.rst
 
 .PHONY: eco-final-checks eco-manifest eco-tables manifest-check eco-checks_bad
 
-# The final checks of release 1.0, on the 1.1 database and views
+# The spare groups that the specification gives (section 11.3)
+ECO_SPARE_GROUPS := 66
+
+# The final checks of release 1.0, on the 1.1 database and views, and the
+# tie pairs and spares of release 1.1
 eco-final-checks: eco-layout
 	FANOUT_DB=$(ECO_FINAL_DB) $(PNR) scripts/fanout_check.tcl
 	python3 scripts/fit_latency.py $(ECO_DIR)/final.v --limit 20
-	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --flow flow
+	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --flow flow --spares 'spare_*'
 	$(MAKE) reset_xcheck RESET_XCHECK_NETLIST=$(ECO_DIR)/final.v RESET_XCHECK_DIR=$(ECO_CHECKS)/reset_xcheck
 	$(MAKE) scan_shift SCAN_SHIFT_DATABASE=$(ECO_FINAL_DB) SCAN_SHIFT_DIR=$(ECO_CHECKS)/scan_shift
-	$(MAKE) check_gating GATING_NETLIST=$(ECO_DIR)/final.v GATING_DIR=$(ECO_CHECKS)/check_gating
+	$(MAKE) check_gating GATING_NETLIST=$(ECO_DIR)/final.v GATING_DIR=$(ECO_CHECKS)/check_gating GATING_SPARES='spare_*'
 	$(MAKE) check_views VIEWS_DIR=$(ECO_HANDOFF) VIEWS_WORK=$(ECO_CHECKS)/check_views \
 	    VIEWS_TABLE=$(ECO_CHECKS)/liberty_timing.rst VIEWS_RUN="$(ECO_RUN)"
 	$(MAKE) eco-frozen-check
+	python3 eco/check_eco_cells.py --def $(ECO_DIR)/final.def --groups $(ECO_SPARE_GROUPS)
 
 # Release 1.0's views must still be the ones that its manifest lists.
 manifest-check: handoff scripts/manifest.py
@@ -221,9 +226,12 @@ eco-manifest: eco-handoff handoff scripts/manifest.py
 # The tables of the documents describe the views handed over, now those of
 # release 1.1, from its sign-off run.
 eco-tables: eco-manifest
+	python3 eco/check_eco_cells.py --def $(ECO_DIR)/final.def --groups $(ECO_SPARE_GROUPS) \
+	    --table doc/generated/spare_groups.rst --run "$(ECO_RUN)"
 	$(MAKE) check_views VIEWS_DIR=$(ECO_HANDOFF) VIEWS_WORK=$(ECO_CHECKS)/check_views VIEWS_RUN="$(ECO_RUN)"
 	$(MAKE) integration-tables INTEGRATION_RUN="$(ECO_RUN)" INTEGRATION_FLOW_DIR=$(ECO_DIR) \
-	    INTEGRATION_REPORT=$(ECO_SIGNOFF)/report.json INTEGRATION_DIR=$(ECO_CHECKS)/integration
+	    INTEGRATION_REPORT=$(ECO_SIGNOFF)/report.json INTEGRATION_DIR=$(ECO_CHECKS)/integration \
+	    INTEGRATION_SPARES='spare_*'
 	$(MAKE) worst-paths WORST_PATHS_RUN="$(ECO_RUN)" WORST_PATHS_FLOW=$(ECO_DIR) \
 	    WORST_PATHS_SIGNOFF=$(ECO_SIGNOFF) WORST_PATHS_DIR=$(ECO_CHECKS)/worst_paths
 
@@ -233,10 +241,14 @@ eco-tables: eco-manifest
 
 # A 1.1 netlist with one gate of the road input changed from NAND to NOR must
 # stop the patch, the table of removed cells without its first cell must fail
-# its check, and so must a 1.0 manifest with one checksum changed.
+# its check, and so must a 1.0 manifest with one checksum changed. A layout
+# with one revision tie moved by a site and one spare input left open, and a
+# group count one above the layout's, must fail the ECO cell check, and a
+# revision of nine bits must stop the revision change. A slave that takes a
+# read ahead of a write waiting with it must fail the 1.1 bench.
 ECO_BAD := $(ECO_CHECKS)/bad
 
-eco-checks_bad: $(ECO_PATCH)
+eco-checks_bad: $(ECO_PATCH) $(ECO_FINAL_DB) $(ECO_SRC)/patched
 	@mkdir -p $(ECO_BAD)
 	@awk '!done && /sg13g2_nand2_1 .u_road_input/ { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
 	    $(ECO_NETLIST) > $(ECO_BAD)/zaratite.v
@@ -254,7 +266,29 @@ eco-checks_bad: $(ECO_PATCH)
 	@if $(MAKE) -s manifest-check MANIFEST=$(ECO_BAD)/manifest.rst > $(ECO_BAD)/manifest.log 2>&1; then \
 	    echo "eco-checks_bad: the changed manifest passed"; exit 1; fi
 	@grep -m1 "differ from" $(ECO_BAD)/manifest.log
-	@echo "eco-checks_bad: the patch, the table of removed cells and the manifest check each refused their bad input"
+	@perl -pe 's/(revision_bits\\\[3\\\]\.u_tie\.u_low \S+ \+ PLACED \( )(\d+)/$$1.($$2 + 480)/e; s/ \( spare_0_3_nand2 A \)//' \
+	    $(ECO_DIR)/final.def > $(ECO_BAD)/final.def
+	@if python3 eco/check_eco_cells.py --def $(ECO_BAD)/final.def --groups $(ECO_SPARE_GROUPS) > $(ECO_BAD)/cells.log 2>&1; then \
+	    echo "eco-checks_bad: the moved tie and the open spare input passed"; exit 1; fi
+	@grep -m1 "bit 3 ties .* are not abutted" $(ECO_BAD)/cells.log
+	@grep -m1 "spare_0_3_nand2/A is not tied" $(ECO_BAD)/cells.log
+	@if python3 eco/check_eco_cells.py --def $(ECO_DIR)/final.def --groups $$(( $(ECO_SPARE_GROUPS) + 1 )) > $(ECO_BAD)/groups.log 2>&1; then \
+	    echo "eco-checks_bad: a missing spare group passed"; exit 1; fi
+	@grep -m1 "spare groups, expected" $(ECO_BAD)/groups.log
+	@mkdir -p $(ECO_BAD)/revision
+	@if FLOW_DIR=$(ECO_BAD)/revision REVISION_START_DB=$(ECO_FINAL_DB) REVISION_VALUE=0x1FF \
+	    $(PNR) eco/revision_change.tcl > $(ECO_BAD)/revision.log 2>&1; then \
+	    echo "eco-checks_bad: the revision 0x1FF was wired"; exit 1; fi
+	@grep -m1 -o "revision: 0x1FF does not fit the 8 revision bits" $(ECO_BAD)/revision.log
+	@rm -rf $(ECO_BAD)/rtl && cp -r $(ECO_SRC)/rtl $(ECO_BAD)/rtl
+	@sed -i 's/if (!core_reset_active \&\& awvalid \&\& wvalid) begin/if (!core_reset_active \&\& awvalid \&\& wvalid \&\& !arvalid) begin/' \
+	    $(ECO_BAD)/rtl/axi_slave.sv
+	@grep -q 'wvalid && !arvalid' $(ECO_BAD)/rtl/axi_slave.sv || { echo "eco-checks_bad: the read-first slave was not made"; exit 1; }
+	@if $(MAKE) -s -f tb/bench.mk bench-run BENCH_DIR=$(ECO_BAD)/bench BENCH_RTL="$$(ls $(ECO_BAD)/rtl/*.sv | tr '\n' ' ')" \
+	    BENCH_FILES=$(ECO_SRC)/tb/zaratite_tb.sv RUN="+test=directed" > $(ECO_BAD)/bench.log 2>&1; then \
+	    echo "eco-checks_bad: the bench passed a slave that takes the read first"; exit 1; fi
+	@grep -m1 -o "write and read of 001c together: write accepted at edge .*" $(ECO_BAD)/bench.log
+	@echo "eco-checks_bad: the patch, the table of removed cells, the manifest check, the ECO cell check, the revision change and the bench each refused their bad input"
 
 # ----------------------------------------------------------------------------
 # Trial of a metal-only revision change
@@ -283,24 +317,3 @@ revision-trial: eco-layout eco/revision_change.tcl
 eco-picture: $(ECO_FINAL_DB) flow/final_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
 	    openroad -exit -no_init flow/final_picture.tcl > $(ECO_DIR)/readme_picture.log 2>&1
-
-# ----------------------------------------------------------------------------
-# Trial of a spare flip-flop in each group
-# ----------------------------------------------------------------------------
-
-# The functional ECO is run again in a copy with a flip-flop in each spare
-# group, tied as spares.tcl describes, and sign-off's constraint, equivalence
-# and frozen checks judge the routed result. It is run by hand, outside make
-# and make signoff, and its verdict is recorded in runs/.
-SPARE_FLOP_DIR := build/spare_flop
-
-.PHONY: spare-flop-trial
-
-spare-flop-trial: $(ECO_PATCH) $(FINAL_DB) eco/spare_flop_trial.tcl eco/functional_eco.tcl
-	@mkdir -p $(SPARE_FLOP_DIR)
-	-FLOW_DIR=$(SPARE_FLOP_DIR) ECO_START_DB=$(FINAL_DB) ECO_PATCH=$(ECO_PATCH) \
-	    $(PNR) eco/spare_flop_trial.tcl > $(SPARE_FLOP_DIR)/functional_eco.log 2>&1
-	@tail -3 $(SPARE_FLOP_DIR)/functional_eco.log
-	@test -f $(SPARE_FLOP_DIR)/09_detail_route.def || { echo "spare-flop-trial: no routed DEF"; exit 1; }
-	-signoff run $(ECO_SIGNOFF_CONFIG) -D layout=$(SPARE_FLOP_DIR)/09_detail_route.def \
-	    --only constrained,equiv,frozen --out $(SIGNOFF_DIR)/spare_flop

@@ -10,7 +10,6 @@ namespace eval free_space {
     variable search_radius 100.0
 
     # Keep-out sizes, um
-    variable channel_limit 160.0
     variable macro_ring    20.0
     variable port_margin   10.0
     variable port_break    40.0
@@ -236,7 +235,6 @@ proc free_space::gap_in_front {inst edge macros core} {
 
 proc free_space::add_macro_zones {} {
     variable block
-    variable channel_limit
     variable macro_ring
     variable pin_rows
     variable row_h
@@ -255,42 +253,24 @@ proc free_space::add_macro_zones {} {
             [expr {[um [$box xMax]] + $macro_ring}] [expr {[um [$box yMax]] + $macro_ring}]
     }
 
-    # A gap under 160 um (twice the smallest pin channel of the floorplan)
-    # between macros, or between a macro and the core edge, is a pin channel
-    # that carries the wires of the macros on both sides, and is kept free
-    # whole. In front of a wider gap, ten rows before the pin edge are kept
-    # for the read data capture registers and the pin wires.
-    set done {}
+    # Ten rows in front of every pin edge are kept for the read data capture
+    # registers and the pin wires, in a narrow channel between macros too.
+    # The rest of a channel holds logic as the open core does.
     foreach inst $macros {
         set box [$inst getBBox]
         lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x1 y1 x2 y2
-        set pin_side [pin_edge $inst]
-        foreach edge {south north west east} {
-            lassign [gap_in_front $inst $edge $macros $core] gap limit
-            if {$gap > 0 && $gap < $channel_limit} {
-                switch $edge {
-                    south { set zone [list $x1 $limit $x2 $y1] }
-                    north { set zone [list $x1 $y2 $x2 $limit] }
-                    west  { set zone [list $limit $y1 $x1 $y2] }
-                    east  { set zone [list $x2 $y1 $limit $y2] }
-                }
-                set key [lmap value $zone { format %.2f $value }]
-                if {$key in $done} continue
-                lappend done $key
-                keep_out channel "[format %.2f $gap] um $edge of [$inst getName]" \
-                    "pin channel under [format %.0f $channel_limit] um" {*}$zone
-            } elseif {$edge eq $pin_side && $gap >= $channel_limit} {
-                set depth [expr {$pin_rows * [um $row_h]}]
-                switch $edge {
-                    south { set zone [list $x1 [expr {$y1 - $depth}] $x2 $y1] }
-                    north { set zone [list $x1 $y2 $x2 [expr {$y2 + $depth}]] }
-                    west  { set zone [list [expr {$x1 - $depth}] $y1 $x1 $y2] }
-                    east  { set zone [list $x2 $y1 [expr {$x2 + $depth}] $y2] }
-                }
-                keep_out pins "$edge pin edge of [$inst getName]" \
-                    "capture registers and pin wires of the macro" {*}$zone
-            }
+        set edge [pin_edge $inst]
+        lassign [gap_in_front $inst $edge $macros $core] gap limit
+        if {$gap <= 0} continue
+        set depth [expr {min($pin_rows * [um $row_h], $gap)}]
+        switch $edge {
+            south { set zone [list $x1 [expr {$y1 - $depth}] $x2 $y1] }
+            north { set zone [list $x1 $y2 $x2 [expr {$y2 + $depth}]] }
+            west  { set zone [list [expr {$x1 - $depth}] $y1 $x1 $y2] }
+            east  { set zone [list $x2 $y1 [expr {$x2 + $depth}] $y2] }
         }
+        keep_out pins "$edge pin edge of [$inst getName]" \
+            "capture registers and pin wires of the macro" {*}$zone
     }
 }
 

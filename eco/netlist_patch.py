@@ -69,6 +69,8 @@ def parse_function(text):
     """A Liberty function as a tree of ('var', pin), ('const', bit),
     ('not', x), ('and', [..]), ('or', [..]) and ('xor', [a, b])."""
     items = re.findall(r'[A-Za-z_]\w*|[01]|[!*+^()]', text)
+    if ''.join(items) != re.sub(r'\s+', '', text):
+        raise SystemExit(f'cannot read the Liberty function "{text}": unknown operator')
     position = 0
 
     def expression():
@@ -243,7 +245,11 @@ class Netlist:
         self.path = path
         self.modules = {}
         self.parse(list(tokens(open(path).read())))
-        self.top = self.module = list(self.modules.values())[-1]
+        instantiated = {master for module in self.modules.values() for master, _ in module.cells.values()}
+        tops = [module for name, module in self.modules.items() if name not in instantiated]
+        if len(tops) != 1:
+            raise SystemExit(f'{path}: {len(tops)} modules are instantiated by no other, expected one top')
+        self.top = self.module = tops[0]
 
     def parse(self, toks):
         position = 0
@@ -253,6 +259,8 @@ class Netlist:
             nonlocal position
             name = toks[position]
             position += 1
+            if re.match(r"\d+'", name):
+                raise SystemExit(f'{self.path}: the constant {name} is not read; constants must come from tie cells')
             if position < len(toks) and toks[position] == '[':
                 name += '[' + toks[position + 1] + ']'
                 position += 3
@@ -455,6 +463,7 @@ def main():
     parser.add_argument('--out', required=True, help='patch for the ECO stage')
     parser.add_argument('--report', required=True)
     parser.add_argument('--frozen', help='sign-off table of the removed cells')
+    parser.add_argument('--frozen-flops', help='name pattern of the spare flip-flops, which the table also lists')
     args = parser.parse_args()
 
     liberty = read_liberty(args.liberty)
@@ -692,9 +701,15 @@ def main():
             handle.write('# 1.0 and 1.1 and the routed 1.0 netlist. Do not edit: make eco-frozen\n')
             handle.write('# writes it again, and make eco-frozen-check compares it.\n\n')
             handle.write('[frozen]\n')
-            handle.write('reason = "the 1.0 read-data and response logic of the registers that IDENTITY '
-                         'changes, replaced by the 1.1 logic; each cell is listed with the registers it fed"\n')
+            reason = ('the 1.0 read-data and response logic of the registers that IDENTITY changes, '
+                      'replaced by the 1.1 logic; each cell is listed with the registers it fed')
+            if args.frozen_flops:
+                reason += ('. The spare flip-flops are added with their clock pins tied low, and the clock '
+                           'tree check counts them as new sinks')
+            handle.write(f'reason = "{reason}"\n')
             handle.write('except = [\n')
+            if args.frozen_flops:
+                handle.write(f'    "{args.frozen_flops}",'.ljust(40) + '# spare flip-flops, clock tied low\n')
             for cell in sorted(removed):
                 readers = fed[cell]
                 shown = ', '.join(readers[:4]) + (f' and {len(readers) - 4} more' if len(readers) > 4 else '')

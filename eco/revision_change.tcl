@@ -24,14 +24,27 @@ proc readers {net tie} {
 
 # No cell is added, removed or moved, and the fill stays: each changed bit's
 # readers move from the net of one tie of the pair to that of the other.
+
+# Tie pairs by bit, found by name
+set pairs {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*revision_bits\\?\[(\d+)\\?\]\.u_tie)\.u_(high|low)$} [$inst getName] - pair bit side]} {
+        dict set pairs $bit $side $inst
+    }
+}
+set width [dict size $pairs]
+if {$width == 0} { error "revision: no revision tie pairs in the layout" }
+if {$revision < 0 || $revision >> $width} {
+    error "revision: [format 0x%X $revision] does not fit the $width revision bits"
+}
+
 global_route -start_incremental
 
 set changed {}
-for {set bit 0} {$bit < 8} {incr bit} {
-    set pair "u_config_registers.revision_bits\\\[$bit\\\].u_tie"
-    set high [$block findInst $pair.u_high]
-    set low  [$block findInst $pair.u_low]
-    if {$high eq "NULL" || $low eq "NULL"} { error "revision: no tie pair for bit $bit" }
+for {set bit 0} {$bit < $width} {incr bit} {
+    if {![dict exists $pairs $bit high] || ![dict exists $pairs $bit low]} { error "revision: no tie pair for bit $bit" }
+    set high [dict get $pairs $bit high]
+    set low  [dict get $pairs $bit low]
     set high_net [[$high findITerm L_HI] getNet]
     set low_net  [[$low findITerm L_LO] getNet]
     if {$high_net eq "NULL" || $low_net eq "NULL"} { error "revision: a tie of bit $bit has no net" }

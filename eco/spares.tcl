@@ -6,13 +6,11 @@
 # Settings
 # ----------------------------------------------------------------------------
 
-# A grid of 64 points over the core leaves about 40 groups of eight cells
-# outside the macros and pin channels. That is under 1% of the 38,978 placed
-# cells of release 1.0 and 0.2% of its free core area, and puts a group
-# within about 160 um of any logic. Each setting may be set before this file
-# is sourced. An empty search radius stands for one grid pitch.
+# A grid of 64 points over the core gives a group within about 220 um of
+# any logic cell. Each setting may be set before this file is sourced. An
+# empty search radius stands for one grid pitch.
 if {![info exists spare_groups]}        { set spare_groups        64 }
-if {![info exists spare_flop]}          { set spare_flop          0 }
+if {![info exists spare_flop]}          { set spare_flop          1 }
 if {![info exists spare_search_radius]} { set spare_search_radius {} }
 if {![info exists spare_report]}        { set spare_report        $::env(FLOW_DIR)/spares.rpt }
 
@@ -34,11 +32,10 @@ namespace eval spares {
         a21o   sg13g2_a21o_1
     }
 
-    # The flip-flop is left out unless spare_flop is set. Its clock, data,
-    # scan inputs and reset are tied low, so it is held in reset with Q low,
-    # in no scan chain. The timer then reports its clock pin as unclocked,
-    # which sign-off does not accept, and a clock from a tree leaf would
-    # change the frozen clock tree.
+    # The flip-flop has its clock, data, scan inputs and reset tied low, so it
+    # is held in reset with Q low and stands in no scan chain. A fix that
+    # uses it moves its clock to a leaf of the tree and its reset to the
+    # block reset.
     if {$::spare_flop} { lappend kinds flop sg13g2_sdfrbpq_1 }
 }
 
@@ -98,6 +95,17 @@ proc spares::make_group {row column x y} {
     return $order
 }
 
+# Removes the cells and tie nets of a group that found no place.
+proc spares::remove_group {row column} {
+    variable block
+    foreach inst [$block getInsts] {
+        if {[string match "spare_${row}_${column}_*" [$inst getName]]} { odb::dbInst_destroy $inst }
+    }
+    foreach net [$block getNets] {
+        if {[string match "spare_${row}_${column}_tie*" [$net getName]]} { odb::dbNet_destroy $net }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Grid of groups
 # ----------------------------------------------------------------------------
@@ -121,9 +129,10 @@ proc spares::grid_points {rows columns} {
 }
 
 # The grid takes the proportions of the core, so that its cells are about
-# square, with at least spare_groups points. Points in a macro or a pin
-# channel are skipped, since no logic stands there. Any other point whose
-# group finds no free run within the search radius stops the ECO.
+# square, with at least spare_groups points. A point in a macro takes the
+# nearest free run within the search radius, which lies in the logic round
+# the macro, and is skipped if there is none. Any other point whose group
+# finds no free run within the search radius stops the ECO.
 proc spares::place_groups {} {
     variable block
     variable dbu
@@ -133,16 +142,7 @@ proc spares::place_groups {} {
     set columns [expr {max(1, round(sqrt($::spare_groups * $core_w / $core_h)))}]
     set rows    [expr {int(ceil($::spare_groups / double($columns)))}]
 
-    set usable  {}
-    set skipped {}
-    foreach point [grid_points $rows $columns] {
-        set zone [free_space::zone_at {*}[lrange $point 2 3]]
-        if {[lindex $zone 0] in {macro channel}} {
-            lappend skipped [list {*}$point "[lindex $zone 0] [lindex $zone 1]"]
-        } else {
-            lappend usable $point
-        }
-    }
+    set points [grid_points $rows $columns]
 
     set pitch_x [expr {$core_w / $columns}]
     set pitch_y [expr {$core_h / $rows}]
@@ -154,10 +154,18 @@ proc spares::place_groups {} {
     set free_before [free_space::free_area]
     set open_before [free_space::open_area]
     set placed {}
+    set skipped {}
     set cells {}
-    foreach point $usable {
+    foreach point $points {
         lassign $point row column x y
+        set zone [free_space::zone_at $x $y]
+        set in_macro [expr {[lindex $zone 0] eq "macro"}]
         if {[catch {make_group $row $column $x $y} group]} {
+            if {$in_macro && [string match "free_space: no *run of *" $group]} {
+                remove_group $row $column
+                lappend skipped [list {*}$point "macro [lindex $zone 1], no free run within radius"]
+                continue
+            }
             error "spares: group $row $column at ([format %.2f $x], [format %.2f $y]): $group"
         }
         set first [[lindex $group 0] getBBox]

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -211,6 +212,7 @@ def main():
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
     parser.add_argument("--override", help="DEF fragment of pins and components laid over the DEF")
     parser.add_argument("--band", type=float, default=3.0, help="allowed points either side of 53 percent")
+    parser.add_argument("--spares", help="name pattern of spare flip-flops, which stand in no chain")
     arguments = parser.parse_args()
 
     masters = {}
@@ -398,12 +400,16 @@ def main():
             chain_faults.append("chain %d: %d flip-flops, clocks %s, %s" % (
                 index, len(members), ",".join(str(c) for c in clocks), "ends at its scan output" if reached_end else "does not reach its scan output"))
     flops = [name for name, entry in design["components"].items() if entry["master"].startswith("sg13g2_sdf")]
+    spares = [name for name in flops if arguments.spares and fnmatch.fnmatchcase(name, arguments.spares)]
+    spare_set = set(spares)
+    flops = [name for name in flops if name not in spare_set]
     chained = sum(length for _, length, _, _ in chains)
     lengths = [length for index, length, _, _ in chains if index < 7]
     balanced = lengths and max(lengths) - min(lengths) <= 2
     report.item("scan chains", not chain_faults and chained == len(flops) and balanced,
-                "8 chains of %s flip-flops, %d of %d scan flip-flops chained%s" % (
+                "8 chains of %s flip-flops, %d of %d scan flip-flops chained%s%s" % (
                     "/".join(str(length) for _, length, _, _ in chains), chained, len(flops),
+                    ", %d spare flip-flops left out" % len(spares) if arguments.spares else "",
                     ("; " + "; ".join(chain_faults)) if chain_faults else ""))
 
     # Routing layers: signals Metal1 to Metal5, supply pins on TopMetal1

@@ -8,11 +8,13 @@ FLOW_DIR       ?= build/flow
 GATING_NETLIST ?= $(FLOW_DIR)/final.v
 GATING_SPEC    ?= doc/specification.rst
 GATING_DIR     ?= build/checks/check_gating
+GATING_SPARES  ?=
 GATING_CASES   := tests/cases/gating_bad
 
 check_gating: $(GATING_NETLIST) scripts/check_gating.py
 	@mkdir -p $(GATING_DIR)
-	python3 scripts/check_gating.py $(GATING_NETLIST) --spec $(GATING_SPEC) --report $(GATING_DIR)/check_gating.rst
+	python3 scripts/check_gating.py $(GATING_NETLIST) --spec $(GATING_SPEC) --report $(GATING_DIR)/check_gating.rst \
+	    $(if $(GATING_SPARES),--spares '$(GATING_SPARES)')
 
 # $(call gating_case,NAME,NETLIST,SPEC,STATUS,MESSAGE): the check must end
 # with STATUS and print MESSAGE

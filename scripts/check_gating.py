@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -476,6 +477,7 @@ def main():
     parser.add_argument("--report", help="write the table by unit as reStructuredText")
     parser.add_argument("--label", help="what the report's title names, such as a run")
     parser.add_argument("--list", action="store_true", help="list every clock gate and SRAM macro")
+    parser.add_argument("--spares", help="name pattern of spare flip-flops, whose clock is tied")
     arguments = parser.parse_args()
 
     errors = []
@@ -500,7 +502,7 @@ def main():
         entries = []
 
     # Registers and their roots
-    flops, latches, macros, gates = {}, [], [], {}
+    flops, latches, macros, gates, spares = {}, [], [], {}, []
     for name, (cell, pins) in design.instances.items():
         if cell.kind == "gate":
             gates[name] = []
@@ -518,6 +520,11 @@ def main():
             errors.append(f"{cell.name} {name} has {len(roots)} clock pins")
             continue
         root = roots[0][1]
+        if cell.kind == "flop" and arguments.spares and fnmatch.fnmatchcase(name, arguments.spares):
+            if root[0] != "constant":
+                errors.append(f"spare flip-flop {name} has a clock ({root[0]}: {root[1]})")
+            spares.append(name)
+            continue
         if root[0] not in ("gate", "port"):
             errors.append(f"clock of {name} reaches neither a clock gate nor a port ({root[0]}: {root[1]})")
             continue
@@ -604,6 +611,8 @@ def main():
             macro_clocks[root[0]] = macro_clocks.get(root[0], 0) + 1
     pins = ", ".join(f"{kind} {count}" for kind, count in sorted(macro_clocks.items())) or "none"
     print(f"SRAM macros              {len(macros)} (clock pins on {pins})")
+    if arguments.spares:
+        print(f"spare flip-flops         {len(spares)}, clock tied, left out")
     if arguments.list:
         for gate, names in sorted(gates.items()):
             print(f"  gate {gate}: {len(names)}")

@@ -27,7 +27,7 @@ python3 scripts/integration_tables.py --run "$(INTEGRATION_RUN)" \
     --spef-fast $(INTEGRATION_FLOW_DIR)/final_fast.spef \
     --sdc $(INTEGRATION_SDC) --report $(INTEGRATION_REPORT) \
     --pnr "$(PNR)" --work $(INTEGRATION_DIR)/clocks --out $(3) \
-    $(if $(4),--tables $(4))
+    $(if $(4),--tables $(4)) $(if $(INTEGRATION_SPARES),--spares '$(INTEGRATION_SPARES)')
 endef
 
 # The tables read the routed views and the sign-off report as they stand.

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import json
 import math
 import os
@@ -500,7 +501,7 @@ def parse_netlist(path):
 # Scan chains, traced in the netlist
 # ----------------------------------------------------------------------------
 
-def scan_chains(ports, instances, cells, run):
+def scan_chains(ports, instances, cells, run, spares=None):
     loads = defaultdict(list)
     drivers = {}
     for name, (master, pins) in instances.items():
@@ -573,6 +574,8 @@ def scan_chains(ports, instances, cells, run):
         return root
 
     flops = {name for name, (master, _) in instances.items() if master in cells and cell_of(name).scan_flop}
+    spare_flops = {name for name in flops if spares and fnmatch.fnmatchcase(name, spares)}
+    flops -= spare_flops
     unscanned = [name for name, (master, _) in instances.items()
              if master in cells and cells[master].sequential and not cells[master].clock_gate
              and not cells[master].scan_flop]
@@ -614,6 +617,8 @@ def scan_chains(ports, instances, cells, run):
             raise TableError(f"chain {chain} mixes the clocks {', '.join(clocks)}")
         rows.append([chain, clocks[0], len(members)])
 
+    if chained & spare_flops:
+        raise TableError(f"the spare flip-flop {sorted(chained & spare_flops)[0]} lies on a chain")
     outside = sorted(flops - chained)
     if outside:
         raise TableError(f"{len(outside)} scan flip-flops lie on no chain, such as {outside[0]}")
@@ -628,7 +633,9 @@ def scan_chains(ports, instances, cells, run):
                       f"each ``scan_in`` pin through the SCD and Q pins of its flip-flops to the "
                       f"``scan_out`` pin of the same index. All {len(flops):,} flip-flops of the netlist "
                       f"are scan flip-flops, and each lies on one chain. The longest chain takes "
-                      f"{max(lengths)} shift clocks to load.")
+                      f"{max(lengths)} shift clocks to load."
+                      + (f" The {len(spare_flops)} spare flip-flops, whose inputs are tied, are not counted "
+                         f"and lie on no chain." if spare_flops else ""))
     text += grid(["Chain", "Clock", "Flip-flops"], body, right={2})
     return text + "\n"
 
@@ -796,6 +803,7 @@ def main():
     parser.add_argument("--spef-slow", required=True)
     parser.add_argument("--spef-fast", required=True)
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--spares", help="name pattern of spare flip-flops, which lie on no chain")
     parser.add_argument("--report", required=True)
     parser.add_argument("--pnr", required=True, help="command line of the layout tool")
     parser.add_argument("--liberty", default=CELL_LIBERTY)
@@ -821,7 +829,8 @@ def main():
         if "supply_pins" in tables:
             results["supply_pins"] = supply_pins(layout, arguments.run)
         if "scan_chains" in tables:
-            results["scan_chains"] = scan_chains(*netlist, read_liberty(arguments.liberty), arguments.run)
+            results["scan_chains"] = scan_chains(*netlist, read_liberty(arguments.liberty), arguments.run,
+                                                 arguments.spares)
         if "clock_insertion" in tables:
             results["clock_insertion"] = clock_insertion(arguments, arguments.run)
         if "power_rails" in tables:

@@ -9,13 +9,9 @@ patience = 4
 # aclk is clk divided by two at the source and phase aligned at the pins
 related_clocks = [["clk", "aclk"]]
 
-# The spare flip-flop trial points layout at its own DEF (-D layout=...)
-[vars]
-layout = "build/eco/final.def"
-
 [files]
 synth = "build/eco/synth/zaratite.v"
-def   = "$layout"
+def   = "build/eco/final.def"
 gds   = "build/eco/zaratite.gds"
 
 # ----------------------------------------------------------------------------
