@@ -215,9 +215,9 @@ The revised plan was reviewed again. Its three cases are listed below.
 3 Findings on the implementation
 ================================
 
-The findings on the routed block of run 04 (I1 to I4) and on release 1.0
-(I5 and I6), held against the requirements, and their answers are listed
-below.
+The findings on the routed block of run 04 (I1 to I4), on release 1.0 (I5
+and I6) and on the first layout of release 1.1, run 08 (I7 to I10), held
+against the requirements, and their answers are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -309,4 +309,46 @@ below.
      - ``make worst-paths`` stops when a path differs from sign-off by more
        than 10 ps, with its bad inputs (``make worst-paths_agreement_bad``);
        section 5 of ``runs/worst_paths.rst``
+     - passed
+   * - I7
+     - The spare placement kept every pin channel of the SRAM column free, so
+       its 41 groups left the column without spares, although about 4,700
+       logic cells stand in its channels. 5% of the logic cells were 534 um
+       or more from the nearest group.
+     - medium
+     - Only the ten rows in front of each macro pin edge are kept free, and a
+       grid point in a macro takes the nearest free run within one pitch:
+       66 groups, the nearest within 262 um of every logic cell
+       (specification, section 11.3).
+     - ``eco/check_eco_cells.py`` in ``make eco-final-checks``, which reports
+       the reach, with its bad inputs (``make eco-checks_bad``); run 11
+     - passed
+   * - I8
+     - No spare flip-flop was placed, for a reason that no run had tried:
+       that sign-off's constraint check refuses a flip-flop with a tied
+       clock.
+     - medium
+     - Run 10 tried it. The constraint and equivalence checks passed, and
+       the frozen clock-tree item counted the new flip-flops, which the
+       configuration now lists with the reason. Each group holds one.
+     - run 10; the frozen check of run 11
+     - passed
+   * - I9
+     - A clean checkout on a new machine stopped at the netlist patch,
+       because the SAT package it imports was installed by hand and not by
+       the build.
+     - high
+     - The package is pinned in ``requirements.txt``, and the patch step
+       installs it where it is missing.
+     - run 11, started without the package
+     - passed
+   * - I10
+     - The bad input of the removed-cell table was compared with a file that
+       the patch never writes, so it failed for any table and showed
+       nothing.
+     - medium
+     - The check compares with the table at its fixed build path and fails
+       when that is missing.
+     - ``make eco-final-checks`` (the good table passes) and
+       ``make eco-checks_bad`` (the short table fails), run 11
      - passed

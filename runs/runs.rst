@@ -19,6 +19,9 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 07   63626e0   release 1.0, PASS      +0.659    0        +0.126      0         0      728,728      07_release.rst
 08   a16e46b   ECO 1.1, PASS          +0.680    0        +0.126      0         0      733,141      08_eco_signoff.rst
 09   e0ba9b9   revision, frozen only  n/a       n/a      n/a         n/a       0      733,141      09_revision_trial.rst
+10   addad89   spare flip-flop trial  +0.300    0        n/a         n/a       0      n/a          10_spare_flop_trial.rst
+11   3d17b24   release 1.1, PASS      +0.678    0        +0.126      0         0      739,682      11_release.rst
+12   3d17b24   revision, record       n/a       n/a      n/a         n/a       0      739,682      12_revision_record.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -27,7 +30,13 @@ is the kit's deck as the sign-off command runs it.
 
 Run 08 is the ECO of release 1.1 on release 1.0's routed database, and its
 WNS and hold are sign-off's. Run 09 rewired the revision bits of run 08's
-layout and ran sign-off's frozen check alone; its DRC count is the router's. ``paths_agreement.rst`` records how the
-worst-path table was brought into agreement with sign-off, on the layout and
-sign-off report of run 07.
+layout and ran sign-off's frozen check alone; its DRC count is the router's.
+``paths_agreement.rst`` records how the worst-path table was brought into
+agreement with sign-off, on the layout and sign-off report of run 07.
+
+Run 10 is the functional ECO with a spare flip-flop in each group, judged by
+sign-off's constraint, equivalence and frozen checks alone; its WNS is the
+flow's own. Run 11 is the release run of 1.1, from a clean checkout, with
+the spare groups that run 10 led to. Run 12 tried the revision change again
+on the release layout and wrote the 1.1 figures into ``runs/signoff.csv``.
 

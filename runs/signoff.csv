@@ -14,16 +14,16 @@ zaratite,synth_cells,25152
 zaratite,timed_endpoints,39363
 zaratite,wire_length_um,2.16155e+06
 zaratite_eco,bench_cycles_per_fit,7
-zaratite_eco,cell_area_um2,733141
+zaratite_eco,cell_area_um2,739682
 zaratite_eco,core_area_um2,3.38909e+06
 zaratite_eco,die_area_um2,3.4235e+06
 zaratite_eco,excepted_endpoints,3886
 zaratite_eco,exceptions,6
-zaratite_eco,hold_slack_ns,0.126107
+zaratite_eco,hold_slack_ns,0.126109
 zaratite_eco,max_delays_ns,44.951
 zaratite_eco,period_ns,8.317
-zaratite_eco,power_mw,18.111
-zaratite_eco,setup_slack_ns,0.679796
+zaratite_eco,power_mw,18.1114
+zaratite_eco,setup_slack_ns,0.678246
 zaratite_eco,synth_cells,25149
 zaratite_eco,timed_endpoints,39363
-zaratite_eco,wire_length_um,2.19754e+06
+zaratite_eco,wire_length_um,2.19874e+06
