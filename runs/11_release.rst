@@ -71,7 +71,16 @@ mutants, all and control          30 of 30, 16 of 20        30 of 30, 16 of 20
 The frozen check compared the 1.1 DEF with the 1.0 DEF. The pins, their
 order, the outline and the place of every 1.0 cell were unchanged, and the
 clock tree changed only by the 66 tied spare flip-flops, which the
-configuration lists. Its figures are listed below.
+configuration lists. Its figures in the run's ``report.json`` were the
+following.
+
+::
+
+   "frozen": {"status": "pass",
+              "figures": {"cells_added": 927, "cells_removed": 131, "cells_resized": 0,
+                          "cells_moved": 0, "nets_rerouted": 980}}
+
+They are made up as the table below shows.
 
 =================  ======  ==================================================
 Figure             Value   Made of
