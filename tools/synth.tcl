@@ -21,7 +21,13 @@ set sram_masters {
 }
 
 # The standard cells come first, because the first library sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# They are the kit's, unless a grade names another folder in
+# CELL_LIBERTY_DIR: the faster grade reads the copy that sign-off times with.
+set cell_liberty_dir $kit/sg13g2_stdcell/lib
+if {[info exists ::env(CELL_LIBERTY_DIR)] && $::env(CELL_LIBERTY_DIR) ne ""} {
+    set cell_liberty_dir $::env(CELL_LIBERTY_DIR)
+}
+read_liberty $cell_liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master $sram_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
