@@ -15,6 +15,7 @@ WORST_PATHS_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 WORST_PATHS_DIR      ?= build/checks/worst_paths
 WORST_PATHS_RST      ?= runs/worst_paths.rst
 WORST_PATHS_RUN      ?=
+WORST_PATHS_FUNC_SDC ?= constraints/zaratite_func.sdc
 WORST_PATHS_THREADS  := 4
 
 # Sign-off's own timer, OpenROAD, times the paths. The router's timer refers
@@ -27,7 +28,7 @@ WORST_PATHS_DISAGREE := tests/cases/worst_paths_agreement_bad
 
 # $(call worst_paths_session,CORNER,MODE,FOLDER,GROUPS,FLOW): one corner and mode
 define worst_paths_session
-	WORST_PATHS_FLOW=$(5) WORST_PATHS_SPEF_DIR=$(WORST_PATHS_SPEF) WORST_PATHS_PLATFORM=$(WORST_PATHS_PLATFORM) \
+	WORST_PATHS_FLOW=$(5) WORST_PATHS_FUNC_SDC=$(WORST_PATHS_FUNC_SDC) WORST_PATHS_SPEF_DIR=$(WORST_PATHS_SPEF) WORST_PATHS_PLATFORM=$(WORST_PATHS_PLATFORM) \
 	    WORST_PATHS_DIR=$(3) WORST_PATHS_CORNER=$(1) WORST_PATHS_MODE=$(2) \
 	    WORST_PATHS_GROUPS=$(4) NUM_THREADS=$(WORST_PATHS_THREADS) \
 	    $(WORST_PATHS_TIMER) scripts/worst_paths.tcl > $(3)/$(1)_$(2).log 2>&1
@@ -35,7 +36,7 @@ endef
 
 # $(call worst_paths_summary,FOLDER,FLOW,SIGNOFF,DOCUMENT,LOG): the document
 define worst_paths_summary
-	WORST_PATHS_FLOW=$(2) WORST_PATHS_DIR=$(1) WORST_PATHS_SIGNOFF=$(3) WORST_PATHS_RST=$(4) \
+	WORST_PATHS_FLOW=$(2) WORST_PATHS_FUNC_SDC=$(WORST_PATHS_FUNC_SDC) WORST_PATHS_DIR=$(1) WORST_PATHS_SIGNOFF=$(3) WORST_PATHS_RST=$(4) \
 	    WORST_PATHS_RUN="$(WORST_PATHS_RUN)" $(WORST_PATHS_TIMER) scripts/worst_paths.tcl > $(5) 2>&1
 endef
 

@@ -14,6 +14,13 @@ set flow_dir   $::env(WORST_PATHS_FLOW)
 set result_dir $::env(WORST_PATHS_DIR)
 set layout     $flow_dir/final.def
 
+# The constraints of each mode. A grade with its own functional constraints
+# names them in WORST_PATHS_FUNC_SDC; shift mode is the same in every grade.
+proc mode_sdc {mode} {
+    if {$mode eq "func" && [info exists ::env(WORST_PATHS_FUNC_SDC)]} { return $::env(WORST_PATHS_FUNC_SDC) }
+    return constraints/zaratite_$mode.sdc
+}
+
 proc need_file {path} {
     if {![file isfile $path]} { error "worst paths: missing file $path" }
     return $path
@@ -310,7 +317,7 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
     # The constraints must carry the derates, because every slack here would
     # be optimistic without them. A constraint that matches nothing stops the
     # run as well.
-    set sdc [need_file constraints/zaratite_$mode.sdc]
+    set sdc [need_file [mode_sdc $mode]]
     set channel [open $sdc]
     set sdc_text [read $channel]
     close $channel
@@ -749,9 +756,9 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
 
     lassign [group_tables $rows {slow_func slow_shift}] setup_summary setup_ends
     lassign [group_tables $rows {fast_func fast_shift}] hold_summary hold_ends
-    set channel [open [need_file constraints/zaratite_func.sdc]]
+    set channel [open [need_file [mode_sdc func]]]
     if {![regexp -line {^\s*set_timing_derate\s+-late\s+-cell_delay\s+([0-9.]+)} [read $channel] -> late]} {
-        error "worst paths: no late cell derate in constraints/zaratite_func.sdc"
+        error "worst paths: no late cell derate in [mode_sdc func]"
     }
     close $channel
     set derate [format %.0f%% [expr {100 * ($late - 1)}]]
