@@ -24,6 +24,7 @@ include scripts/integration.mk
 include scripts/worst_paths.mk
 include eco/eco.mk
 include eco/spares.mk
+include fast/fast.mk
 
 .DEFAULT_GOAL := all
 

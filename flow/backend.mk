@@ -12,6 +12,7 @@ FINAL_DB      := $(FLOW_DIR)/final.odb
 FINAL_GDS     := $(FLOW_DIR)/zaratite.gds
 FINAL_PICTURE := $(FLOW_DIR)/final.png
 MODE_SDCS     := constraints/zaratite_func.sdc constraints/zaratite_shift.sdc
+HANDOFF_SDC   := $(firstword $(MODE_SDCS))
 KLAYOUT       := klayout -zz
 
 BACKEND_STAGES := cts global_route detail_route eco
@@ -37,7 +38,7 @@ BACKEND_INPUTS := $(LAYOUT_INPUTS) flow/parasitics.tcl scripts/clock_report.tcl 
 # DEF, a report, a log and its run time.
 define backend_stage
 $(STAMPS)/$(1).md5: flow/$(1).tcl $(BACKEND_INPUTS) $(PREVIOUS_$(1)) FORCE
-	$$(call stamp,flow/$(1).tcl $(BACKEND_INPUTS) $(PREVIOUS_$(1)),threads=$(NUM_THREADS) $(PNR))
+	$$(call stamp,flow/$(1).tcl $(BACKEND_INPUTS) $(PREVIOUS_$(1)),threads=$(NUM_THREADS) $(PNR) $(CELL_LIBERTY_DIR))
 
 $(DATABASE_$(1)): $(STAMPS)/$(1).md5
 	@echo "$(1): $$@"
@@ -59,19 +60,22 @@ route: detail_route
 FINISH_INPUTS := flow/finish.tcl $(BACKEND_INPUTS) $(MODE_SDCS) $(DATABASE_eco)
 
 $(STAMPS)/finish.md5: $(FINISH_INPUTS) FORCE
-	$(call stamp,$(FINISH_INPUTS),threads=$(NUM_THREADS) $(PNR))
+	$(call stamp,$(FINISH_INPUTS),threads=$(NUM_THREADS) $(PNR) $(CELL_LIBERTY_DIR))
 
 # The first run writes the database, DEF, netlist and parasitics. Each mode
-# is then timed in a session of its own on its own constraints.
+# is then timed in a session of its own on its own constraints, which
+# MODE_SDCS gives in the order func, shift.
 $(FINAL_DB): $(STAMPS)/finish.md5
 	@echo "finish: $@"
 	@start=$$(date +%s); \
 	$(PNR) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/final.log; exit 1; }; \
+	set -- $(MODE_SDCS); \
 	for mode in func shift; do \
-	    FINISH_MODE=$$mode FLOW_SDC=constraints/zaratite_$$mode.sdc \
+	    FINISH_MODE=$$mode FLOW_SDC=$$1 \
 	    $(PNR) flow/finish.tcl > $(FLOW_DIR)/final_$$mode.log 2>&1 \
 	        || { tail -20 $(FLOW_DIR)/final_$$mode.log; exit 1; }; \
+	    shift; \
 	done; \
 	echo "finish: $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/final.time
 
@@ -100,10 +104,10 @@ gds: $(FINAL_GDS)
 # ----------------------------------------------------------------------------
 
 HANDOFF_WORK   := $(FLOW_DIR)/handoff_work
-HANDOFF_INPUTS := flow/handoff.tcl scripts/lef_antenna.py constraints/zaratite_func.sdc $(FINAL_DB)
+HANDOFF_INPUTS := flow/handoff.tcl scripts/lef_antenna.py $(HANDOFF_SDC) $(FINAL_DB)
 
 $(STAMPS)/handoff.md5: $(HANDOFF_INPUTS) FORCE
-	$(call stamp,$(HANDOFF_INPUTS),threads=$(NUM_THREADS) $(PNR))
+	$(call stamp,$(HANDOFF_INPUTS),threads=$(NUM_THREADS) $(PNR) $(CELL_LIBERTY_DIR))
 
 # Each corner's timing model is written in a session that has only that
 # corner loaded. The last run writes the abstract and gathers the netlist,
@@ -116,7 +120,7 @@ $(HANDOFF_DIR)/zaratite.lef: $(STAMPS)/handoff.md5
 	@rm -f $(HANDOFF_DIR)/*.log $(HANDOFF_DIR)/model_*.sdc
 	@start=$$(date +%s); \
 	for corner in slow fast; do \
-	    HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_SDC) $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
 	done; \
 	$(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/views.log 2>&1 \

@@ -198,6 +198,9 @@ source $::env(FLOW_SDC)
 estimate_parasitics -placement
 slack_table "\nafter the clock trees"
 
+# A grade's own steps on the built tree, ahead of timing repair
+grade_step before_timing_repair
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

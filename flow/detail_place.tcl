@@ -43,6 +43,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts $::report [format "%-36s %d" "port buffers kept" $port_buffers]
 
+# A grade's own steps on the placed netlist, ahead of electrical repair
+grade_step before_repair
+
 # A tenth of each slew and load limit stays in hand for the routed wires.
 repair_design -slew_margin 10 -cap_margin 10
 global_connect

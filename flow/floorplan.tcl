@@ -275,6 +275,9 @@ set halo_x 10.0
 set halo_y $row_h
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# A grade's own steps ahead of the tie repair
+grade_step before_tie_fanout
+
 # Each load of a tie cell gets its own, next to the macro pin that it holds.
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI

@@ -19,7 +19,15 @@ FLOW_SDC      := constraints/zaratite_flow.sdc
 NETLIST       := $(FLOW_DIR)/synth/zaratite.v
 STAMPS        := $(FLOW_DIR)/stamps
 
-export FLOW_DIR NUM_THREADS FITTER_PREFIX FLOW_SDC NETLIST
+# A grade other than the standard one sets these on make's command line
+# (fast/fast.mk): the folder of the cell Liberty that synthesis and layout
+# read, the folder of its own flow steps, and those steps' files. Empty, the
+# kit's Liberty is read and no step is added.
+CELL_LIBERTY_DIR ?=
+FLOW_GRADE_STEPS ?=
+GRADE_INPUTS     ?=
+
+export FLOW_DIR NUM_THREADS FITTER_PREFIX FLOW_SDC NETLIST CELL_LIBERTY_DIR FLOW_GRADE_STEPS
 
 STAGES := floorplan scan_replace pdn global_place scan_stitch detail_place
 DATABASE_floorplan    := $(FLOW_DIR)/01_floorplan.odb
@@ -53,7 +61,7 @@ FORCE:
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(RTL_FILES)
 
 $(STAMPS)/synth.md5: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_INPUTS),threads=$(NUM_THREADS) $(SYNTH))
+	$(call stamp,$(SYNTH_INPUTS),threads=$(NUM_THREADS) $(SYNTH) $(CELL_LIBERTY_DIR))
 
 $(NETLIST): $(STAMPS)/synth.md5
 	@mkdir -p $(FLOW_DIR)/synth
@@ -69,7 +77,7 @@ synth: $(NETLIST)
 # Layout stages
 # ----------------------------------------------------------------------------
 
-LAYOUT_INPUTS := flow/setup.tcl tools/tools.mk $(FLOW_SDC) $(SYNTH_SDC)
+LAYOUT_INPUTS := flow/setup.tcl tools/tools.mk $(FLOW_SDC) $(SYNTH_SDC) $(GRADE_INPUTS)
 PREVIOUS_floorplan    := $(NETLIST)
 PREVIOUS_scan_replace := $(DATABASE_floorplan)
 PREVIOUS_pdn          := $(DATABASE_scan_replace)
@@ -81,7 +89,7 @@ PREVIOUS_detail_place := $(DATABASE_scan_stitch)
 # writes its database, a DEF and a report beside it.
 define layout_stage
 $(STAMPS)/$(1).md5: flow/$(1).tcl $(LAYOUT_INPUTS) $(PREVIOUS_$(1)) FORCE
-	$$(call stamp,flow/$(1).tcl $(LAYOUT_INPUTS) $(PREVIOUS_$(1)),threads=$(NUM_THREADS) fitter=$(FITTER_PREFIX) $(PNR))
+	$$(call stamp,flow/$(1).tcl $(LAYOUT_INPUTS) $(PREVIOUS_$(1)),threads=$(NUM_THREADS) fitter=$(FITTER_PREFIX) $(PNR) $(CELL_LIBERTY_DIR))
 
 $(DATABASE_$(1)): $(STAMPS)/$(1).md5
 	@echo "$(1): $$@"

@@ -106,6 +106,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 slack_table "after repair_timing"
 
+# A grade's own steps once timing is repaired, ahead of the antenna repair
+# and the last route
+grade_step before_antennas
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------

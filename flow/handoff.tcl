@@ -24,7 +24,11 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
     set corner $::env(HANDOFF_CORNER)
     set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
     set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+    set cell_liberty_dir $kit/sg13g2_stdcell/lib
+    if {[info exists ::env(CELL_LIBERTY_DIR)] && $::env(CELL_LIBERTY_DIR) ne ""} {
+        set cell_liberty_dir $::env(CELL_LIBERTY_DIR)
+    }
+    read_liberty $cell_liberty_dir/sg13g2_stdcell_$suffix.lib
     foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
         read_liberty $kit/sg13g2_sram/lib/${master}_[string map {m40C m55C} $suffix].lib
     }
@@ -33,8 +37,11 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
 
     # The functional constraints without their driving cells. A driving cell
     # on the clock port would be counted into every arc of the model, and the
-    # chip's own drivers take its place.
-    set channel [open constraints/zaratite_func.sdc]
+    # chip's own drivers take its place. A grade with its own functional
+    # constraints names them in HANDOFF_SDC.
+    set func_sdc constraints/zaratite_func.sdc
+    if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} { set func_sdc $::env(HANDOFF_SDC) }
+    set channel [open $func_sdc]
     set constraints [regsub -all -line {^\s*set_driving_cell\s.*$} [read $channel] {}]
     close $channel
     set model_sdc $work_dir/model_$corner.sdc

@@ -15,9 +15,16 @@ set sram_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
 
+# The cell Liberty is the kit's, unless a grade names another folder in
+# CELL_LIBERTY_DIR: the faster grade reads the copy that sign-off times with.
+set cell_liberty_dir $kit/sg13g2_stdcell/lib
+if {[info exists ::env(CELL_LIBERTY_DIR)] && $::env(CELL_LIBERTY_DIR) ne ""} {
+    set cell_liberty_dir $::env(CELL_LIBERTY_DIR)
+}
+
 define_corners slow fast
 foreach {corner suffix} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+    read_liberty -corner $corner $cell_liberty_dir/sg13g2_stdcell_$suffix.lib
     foreach master $sram_masters {
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_[string map {m40C m55C} $suffix].lib
     }
@@ -67,3 +74,19 @@ if {[info exists stage_input]} {
 
 # Repair may not bring in the plain clock gate, the bus keeper or latches.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll*}
+
+# ----------------------------------------------------------------------------
+# Steps of a grade
+# ----------------------------------------------------------------------------
+
+# The stage scripts call grade_step at fixed points. A grade other than the
+# standard one keeps its own steps in the folder FLOW_GRADE_STEPS, one file a
+# point; the standard grade has none, so the calls do nothing there.
+proc grade_step {name} {
+    if {![info exists ::env(FLOW_GRADE_STEPS)] || $::env(FLOW_GRADE_STEPS) eq ""} return
+    set script [file join $::env(FLOW_GRADE_STEPS) $name.tcl]
+    if {[file exists $script]} {
+        puts "grade step: $script"
+        uplevel #0 [list source $script]
+    }
+}
