@@ -417,6 +417,9 @@ pin_row {scan_in[7] scan_out[7]} south [expr {$root - 30}] [expr {$root - 20}] $
 pin_row [ports {axi_aw* axi_w* axi_b* axi_ar* axi_r*}] south \
     [expr {$root + 30}] [expr {$bank_x + $bank_w}] $upright_layers
 
+# A grade's own steps once the pins stand
+grade_step after_pins
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
