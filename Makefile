@@ -30,6 +30,7 @@ include fast/fast.mk
 
 SIGNOFF_CONFIG     := signoff/zaratite.toml
 ECO_SIGNOFF_CONFIG := signoff/zaratite_eco.toml
+FAST_SIGNOFF_CONFIG := signoff/zaratite_fast.toml
 SIGNOFF_DIR        := build/signoff
 
 .PHONY: all test ci cases cases-check model-test signoff-quick signoff-quick-eco signoff-early signoff final-checks run-tables check_gating_synth
@@ -39,7 +40,7 @@ SIGNOFF_DIR        := build/signoff
 # ----------------------------------------------------------------------------
 
 all: cases-check model-test bench-all bench-alt place layout_picture layout manifest final-checks \
-     eco-layout eco-manifest eco-final-checks
+     eco-layout eco-manifest eco-final-checks fast-layout fast-manifest fast-final-checks
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -88,29 +89,32 @@ final-checks: $(FINAL_DB)
 	$(MAKE) check_gating GATING_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check_views VIEWS_TABLE=build/checks/check_views/liberty_timing.rst
 
-# Everything from a clean checkout to GDS, release 1.0 and the ECO of
-# release 1.1, then the sign-off command on each and the own checks.
-# Failures of the command are the next work. The generated tables of the
-# documents are written again from the 1.1 run, so that a clean work tree
-# afterwards shows that the rebuild gave the committed figures.
-# SIGNOFF_FLAGS takes --release for a release run.
+# Everything from a clean checkout to GDS, release 1.0, the ECO of release
+# 1.1 and the faster grade, then the sign-off command on each and the own
+# checks. Failures of the command are the next work. The generated tables of
+# the documents are written again from the 1.1 and faster grade runs, so
+# that a clean work tree afterwards shows that the rebuild gave the committed
+# figures. SIGNOFF_FLAGS takes --release for a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: layout eco-layout
+signoff: layout eco-layout fast-layout
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; \
 	status=$$?; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
+	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF) || status=1; \
 	$(MAKE) final-checks || status=1; \
 	$(MAKE) eco-final-checks || status=1; \
-	$(MAKE) eco-checks_bad spares_bad || status=1; \
+	$(MAKE) fast-final-checks || status=1; \
+	$(MAKE) eco-checks_bad spares_bad fast-checks_bad || status=1; \
 	$(MAKE) run-tables || status=1; \
 	exit $$status
 
 # Release 1.0's views must match its manifest, and the tables describe the
-# views of release 1.1, which are handed over.
+# views of release 1.1 and of the faster grade, which are handed over.
 run-tables:
 	$(MAKE) manifest-check
 	$(MAKE) eco-tables
+	$(MAKE) fast-tables
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -122,7 +126,8 @@ test: ci
 # seconds more than global placement, so the floorplan and scan check can
 # hold the stitched chains and the placed design.
 CI_STEPS := model-test cases-check signoff-quick signoff-quick-eco place check_flow check_floorplan check_fanout \
-            fit_latency check_gating_synth signoff-early equivalence
+            fit_latency check_gating_synth signoff-early equivalence \
+            signoff-quick-fast fast-place fast-ci-checks signoff-early-fast
 
 check_gating_synth: $(NETLIST)
 	$(MAKE) check_gating GATING_NETLIST=$(NETLIST)

@@ -63,3 +63,109 @@ fast-baseline: eco-layout
 	$(MAKE) worst-paths WORST_PATHS_RUN="run 13" WORST_PATHS_FLOW=$(ECO_DIR) WORST_PATHS_SIGNOFF=$(FAST_BASELINE) \
 	    WORST_PATHS_DIR=build/checks/fast_baseline WORST_PATHS_RST=build/checks/fast_baseline/worst_paths.rst \
 	    WORST_PATHS_FUNC_SDC=$(FAST_FUNC_SDC)
+
+# ----------------------------------------------------------------------------
+# Own checks of the faster grade
+# ----------------------------------------------------------------------------
+
+# The run that the faster grade's tables name, and its sign-off folder
+FAST_RUN       ?= run 15
+FAST_SIGNOFF   := build/signoff/fast
+FAST_CHECKS    := build/checks/fast
+FAST_MANIFEST  := doc/generated/manifest_fast.rst
+
+# The spare groups that the specification gives for this grade (section 16.5)
+FAST_SPARE_GROUPS := 59
+
+.PHONY: fast-final-checks fast-manifest fast-manifest-check fast-tables
+
+# Fit latency, fanout, floorplan and scan, reset X check, scan shift through
+# every chain, clock gating, the view read-back, the revision ties and
+# spares, the pins against release 1.1, and the worst-path table against
+# sign-off, all on the routed faster grade.
+fast-final-checks: fast-layout
+	FANOUT_DB=$(FAST_DB) $(PNR) scripts/fanout_check.tcl
+	python3 scripts/fit_latency.py $(FAST_DIR)/final.v --limit 20
+	python3 scripts/check_floorplan.py --def $(FAST_DIR)/final.def --flow flow --spares 'spare_*'
+	$(MAKE) reset_xcheck RESET_XCHECK_NETLIST=$(FAST_DIR)/final.v RESET_XCHECK_DIR=$(FAST_CHECKS)/reset_xcheck
+	$(MAKE) scan_shift SCAN_SHIFT_DATABASE=$(FAST_DB) SCAN_SHIFT_CHAINS=$(FAST_DIR)/05_scan_chains.txt \
+	    SCAN_SHIFT_DIR=$(FAST_CHECKS)/scan_shift
+	$(MAKE) check_gating GATING_NETLIST=$(FAST_DIR)/final.v GATING_DIR=$(FAST_CHECKS)/check_gating GATING_SPARES='spare_*'
+	$(MAKE) check_views VIEWS_DIR=$(FAST_HANDOFF) VIEWS_SDC=$(FAST_FUNC_SDC) CELL_LIBERTY_DIR=$(FAST_LIBERTY) \
+	    VIEWS_WORK=$(FAST_CHECKS)/check_views VIEWS_TABLE=$(FAST_CHECKS)/liberty_timing.rst VIEWS_RUN="$(FAST_RUN)"
+	python3 eco/check_eco_cells.py --def $(FAST_DIR)/final.def --groups $(FAST_SPARE_GROUPS)
+	python3 scripts/compare_pins.py $(ECO_HANDOFF)/zaratite.lef $(FAST_HANDOFF)/zaratite.lef
+	$(MAKE) worst-paths WORST_PATHS_RUN="$(FAST_RUN)" WORST_PATHS_FLOW=$(FAST_DIR) WORST_PATHS_SIGNOFF=$(FAST_SIGNOFF) \
+	    WORST_PATHS_DIR=$(FAST_CHECKS)/worst_paths WORST_PATHS_RST=$(FAST_CHECKS)/worst_paths.rst \
+	    WORST_PATHS_FUNC_SDC=$(FAST_FUNC_SDC)
+
+# The faster grade's views are listed in a manifest of their own, against
+# those of release 1.1.
+fast-manifest: fast-layout eco-handoff scripts/manifest.py
+	python3 scripts/manifest.py --dir $(FAST_HANDOFF) --out $(FAST_MANIFEST) --run "$(FAST_RUN)" \
+	    --previous $(ECO_MANIFEST) --previous-name "1.1" --previous-lef $(ECO_HANDOFF)/zaratite.lef
+
+fast-manifest-check: fast-layout eco-handoff scripts/manifest.py
+	@mkdir -p $(FAST_CHECKS)
+	@python3 scripts/manifest.py --dir $(FAST_HANDOFF) --out $(FAST_CHECKS)/manifest_fast.rst --run "$(FAST_RUN)" \
+	    --previous $(ECO_MANIFEST) --previous-name "1.1" --previous-lef $(ECO_HANDOFF)/zaratite.lef
+	@diff $(FAST_MANIFEST) $(FAST_CHECKS)/manifest_fast.rst \
+	    || { echo "fast-manifest-check: the faster grade's views differ from $(FAST_MANIFEST)"; exit 1; }
+	@echo "fast-manifest-check: the faster grade's views match $(FAST_MANIFEST)"
+
+# The faster grade's tables in the documents, from its sign-off run
+fast-tables: fast-manifest
+	python3 eco/check_eco_cells.py --def $(FAST_DIR)/final.def --groups $(FAST_SPARE_GROUPS) \
+	    --table doc/generated/spare_groups_fast.rst --run "$(FAST_RUN)"
+	$(MAKE) check_views VIEWS_DIR=$(FAST_HANDOFF) VIEWS_SDC=$(FAST_FUNC_SDC) CELL_LIBERTY_DIR=$(FAST_LIBERTY) \
+	    VIEWS_WORK=$(FAST_CHECKS)/check_views VIEWS_TABLE=doc/generated/liberty_timing_fast.rst VIEWS_RUN="$(FAST_RUN)"
+	$(MAKE) worst-paths WORST_PATHS_RUN="$(FAST_RUN)" WORST_PATHS_FLOW=$(FAST_DIR) WORST_PATHS_SIGNOFF=$(FAST_SIGNOFF) \
+	    WORST_PATHS_DIR=$(FAST_CHECKS)/worst_paths WORST_PATHS_RST=runs/worst_paths_fast.rst \
+	    WORST_PATHS_FUNC_SDC=$(FAST_FUNC_SDC)
+
+# ----------------------------------------------------------------------------
+# Continuous integration of the faster grade
+# ----------------------------------------------------------------------------
+
+# As for the standard grade: the command's source checks, the flow through
+# detailed placement with the floorplan, scan, fanout, latency and gating
+# checks, the early sign-off on the placed design, and equivalence of the
+# stitched netlist with the RTL.
+.PHONY: signoff-quick-fast signoff-early-fast fast-ci-checks
+
+signoff-quick-fast: $(ECO_SRC)/patched
+	signoff run signoff/zaratite_fast.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/quick_fast
+
+signoff-early-fast: fast-place
+	signoff run signoff/zaratite_fast.toml --early $(FAST_DIR)/06_detail_place.def --out $(SIGNOFF_DIR)/early_fast
+
+fast-ci-checks: fast-place
+	$(FAST_MAKE) check_floorplan check_fanout fit_latency check_gating_synth \
+	    equivalence EQUIVALENCE_DIR=$(FAST_DIR)/equivalence
+
+# ----------------------------------------------------------------------------
+# Bad inputs of the faster grade's own checks
+# ----------------------------------------------------------------------------
+
+# A copy of the faster grade's abstract with track_data[10] moved by one
+# track, and one with two pins swapped in order, must each fail the pin
+# comparison with release 1.1.
+.PHONY: fast-checks_bad
+
+fast-checks_bad: fast-layout
+	@mkdir -p $(FAST_CHECKS)/bad
+	@awk '/PIN track_data\[10\]/ { moving = 1 } moving && /^[ \t]*RECT / { $$3 = sprintf("%.2f", $$3 + 0.84); $$5 = sprintf("%.2f", $$5 + 0.84); moving = 0 } { print }' \
+	    $(FAST_HANDOFF)/zaratite.lef > $(FAST_CHECKS)/bad/moved_pin.lef
+	@if python3 scripts/compare_pins.py $(ECO_HANDOFF)/zaratite.lef $(FAST_CHECKS)/bad/moved_pin.lef > $(FAST_CHECKS)/bad/moved_pin.log; then \
+	    echo "fast-checks_bad: the moved pin passed"; exit 1; fi
+	@grep -m1 "pin track_data\[10\]: shapes" $(FAST_CHECKS)/bad/moved_pin.log
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    pins = re.findall(r"  PIN (\S+)\n.*?  END \1\n", text, re.S); \
+	    first = re.search(r"  PIN aclk\n.*?  END aclk\n", text, re.S); second = re.search(r"  PIN aresetn\n.*?  END aresetn\n", text, re.S); \
+	    a, b = sorted([first, second], key=lambda m: m.start()); \
+	    sys.stdout.write(text[:a.start()] + b.group(0) + text[a.end():b.start()] + a.group(0) + text[b.end():])' \
+	    $(FAST_HANDOFF)/zaratite.lef > $(FAST_CHECKS)/bad/swapped_pins.lef
+	@if python3 scripts/compare_pins.py $(ECO_HANDOFF)/zaratite.lef $(FAST_CHECKS)/bad/swapped_pins.lef > $(FAST_CHECKS)/bad/swapped_pins.log; then \
+	    echo "fast-checks_bad: the swapped pins passed"; exit 1; fi
+	@grep -m1 "pin order differs" $(FAST_CHECKS)/bad/swapped_pins.log
+	@echo "fast-checks_bad: the moved pin and the swapped pin order were refused"

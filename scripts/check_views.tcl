@@ -174,7 +174,9 @@ foreach edge {west north east south} {
 # ----------------------------------------------------------------------------
 
 set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+set cell_liberty_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+if {[info exists ::env(CELL_LIBERTY_DIR)] && $::env(CELL_LIBERTY_DIR) ne ""} { set cell_liberty_dir $::env(CELL_LIBERTY_DIR) }
+read_liberty $cell_liberty_dir/sg13g2_stdcell_$suffix.lib
 read_liberty $lib_file
 
 set lib_directions {}
