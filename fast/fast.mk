@@ -69,7 +69,7 @@ fast-baseline: eco-layout
 # ----------------------------------------------------------------------------
 
 # The run that the faster grade's tables name, and its sign-off folder
-FAST_RUN       ?= run 15
+FAST_RUN       ?= run 16
 FAST_SIGNOFF   := build/signoff/fast
 FAST_CHECKS    := build/checks/fast
 FAST_MANIFEST  := doc/generated/manifest_fast.rst
@@ -91,7 +91,7 @@ fast-final-checks: fast-layout
 	$(MAKE) scan_shift SCAN_SHIFT_DATABASE=$(FAST_DB) SCAN_SHIFT_CHAINS=$(FAST_DIR)/05_scan_chains.txt \
 	    SCAN_SHIFT_DIR=$(FAST_CHECKS)/scan_shift
 	$(MAKE) check_gating GATING_NETLIST=$(FAST_DIR)/final.v GATING_DIR=$(FAST_CHECKS)/check_gating GATING_SPARES='spare_*'
-	$(MAKE) check_views VIEWS_DIR=$(FAST_HANDOFF) VIEWS_SDC=$(FAST_FUNC_SDC) CELL_LIBERTY_DIR=$(FAST_LIBERTY) \
+	$(MAKE) check_views VIEWS_DIR=$(FAST_HANDOFF) VIEWS_SDC=$(FAST_FUNC_SDC) VIEWS_CELL_LIBERTY=$(FAST_LIBERTY) VIEWS_BUILD= \
 	    VIEWS_WORK=$(FAST_CHECKS)/check_views VIEWS_TABLE=$(FAST_CHECKS)/liberty_timing.rst VIEWS_RUN="$(FAST_RUN)"
 	python3 eco/check_eco_cells.py --def $(FAST_DIR)/final.def --groups $(FAST_SPARE_GROUPS)
 	python3 scripts/compare_pins.py $(ECO_HANDOFF)/zaratite.lef $(FAST_HANDOFF)/zaratite.lef
@@ -117,7 +117,7 @@ fast-manifest-check: fast-layout eco-handoff scripts/manifest.py
 fast-tables: fast-manifest
 	python3 eco/check_eco_cells.py --def $(FAST_DIR)/final.def --groups $(FAST_SPARE_GROUPS) \
 	    --table doc/generated/spare_groups_fast.rst --run "$(FAST_RUN)"
-	$(MAKE) check_views VIEWS_DIR=$(FAST_HANDOFF) VIEWS_SDC=$(FAST_FUNC_SDC) CELL_LIBERTY_DIR=$(FAST_LIBERTY) \
+	$(MAKE) check_views VIEWS_DIR=$(FAST_HANDOFF) VIEWS_SDC=$(FAST_FUNC_SDC) VIEWS_CELL_LIBERTY=$(FAST_LIBERTY) VIEWS_BUILD= \
 	    VIEWS_WORK=$(FAST_CHECKS)/check_views VIEWS_TABLE=doc/generated/liberty_timing_fast.rst VIEWS_RUN="$(FAST_RUN)"
 	$(MAKE) worst-paths WORST_PATHS_RUN="$(FAST_RUN)" WORST_PATHS_FLOW=$(FAST_DIR) WORST_PATHS_SIGNOFF=$(FAST_SIGNOFF) \
 	    WORST_PATHS_DIR=$(FAST_CHECKS)/worst_paths WORST_PATHS_RST=runs/worst_paths_fast.rst \

@@ -46,7 +46,7 @@ puts $::report [format "\n%-32s %d" "pins placed as in release 1.1" $moved]
 # turns round the store's corner at the channel's mouth. With the placer
 # free to fill the mouth, this grade's last global route kept one track of
 # overflow on Metal2 at the corner of store 3, whatever the layer cuts
-# (runs/14_fast_first_layout.rst). The 20 um past the stores' east edge are
+# (runs/15_fast_pins.rst). The 20 um past the stores' east edge are
 # kept free of placed logic over each channel's height, as soft blockages.
 set mouth_width 20.0
 set store_east [um [[[lindex $stores 0] getBBox] xMax]]
