@@ -169,3 +169,13 @@ fast-checks_bad: fast-layout
 	    echo "fast-checks_bad: the swapped pins passed"; exit 1; fi
 	@grep -m1 "pin order differs" $(FAST_CHECKS)/bad/swapped_pins.log
 	@echo "fast-checks_bad: the moved pin and the swapped pin order were refused"
+
+# ----------------------------------------------------------------------------
+# Picture of the faster grade for the README
+# ----------------------------------------------------------------------------
+
+.PHONY: fast-picture
+
+fast-picture: fast-layout flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FAST_DIR)/final.def PICTURE_PNG=doc/layout_fast.png PICTURE_WIDTH=640 \
+	    openroad -exit -no_init flow/final_picture.tcl > $(FAST_DIR)/readme_picture.log 2>&1
