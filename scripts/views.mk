@@ -14,6 +14,11 @@ VIEWS_WORK  ?= build/checks/check_views
 VIEWS_SDC   ?= constraints/zaratite_func.sdc
 VIEWS_RUN   ?=
 VIEWS_TABLE ?= doc/generated/liberty_timing.rst
+# The views are release 1.0's unless a caller names others and leaves this
+# empty. The cell Liberty of the chip's drivers is the kit's unless
+# VIEWS_CELL_LIBERTY names another folder.
+VIEWS_BUILD ?= handoff
+VIEWS_CELL_LIBERTY ?=
 MANIFEST    ?= doc/generated/manifest.rst
 
 # ----------------------------------------------------------------------------
@@ -26,13 +31,13 @@ define views_run
 	@mkdir -p $(VIEWS_WORK)/$(4)
 	@rm -f $(VIEWS_WORK)/$(4)/*_$(1).*
 	@VIEWS_CORNER=$(1) VIEWS_LEF=$(2) VIEWS_LIB=$(3) VIEWS_WORK=$(VIEWS_WORK)/$(4) VIEWS_SDC=$(VIEWS_SDC) \
-	    $(PNR) scripts/check_views.tcl > $(VIEWS_WORK)/$(4)/check_$(1).log 2>&1; \
+	    CELL_LIBERTY_DIR=$(VIEWS_CELL_LIBERTY) $(PNR) scripts/check_views.tcl > $(VIEWS_WORK)/$(4)/check_$(1).log 2>&1; \
 	echo $$? > $(VIEWS_WORK)/$(4)/check_$(1).status; \
 	cat $(VIEWS_WORK)/$(4)/check_$(1).rpt 2> /dev/null || tail -20 $(VIEWS_WORK)/$(4)/check_$(1).log
 endef
 
 # One session for each corner, so each Liberty view is read alone
-check_views: handoff scripts/check_views.tcl scripts/check_views.py
+check_views: $(VIEWS_BUILD) scripts/check_views.tcl scripts/check_views.py
 	$(call views_run,slow,$(VIEWS_DIR)/zaratite.lef,$(VIEWS_DIR)/zaratite_slow.lib,good)
 	$(call views_run,fast,$(VIEWS_DIR)/zaratite.lef,$(VIEWS_DIR)/zaratite_fast.lib,good)
 	@for corner in slow fast; do \
@@ -91,3 +96,93 @@ manifest_bad: handoff scripts/manifest.py
 	@grep -q "zaratite_fast.lib is missing" $(VIEWS_WORK)/manifest_bad/manifest.log
 	@grep -q "fast.log in .* is not a view" $(VIEWS_WORK)/manifest_bad/manifest.log
 	@echo "manifest_bad: the incomplete folder was refused"
+
+# ----------------------------------------------------------------------------
+# Port slacks of the Liberty views against the layout
+# ----------------------------------------------------------------------------
+
+.PHONY: view-agreement view-agreement_bad
+
+# The flow folder holds final.def, the sign-off folder the parasitics that
+# sign-off extracted from it, and the views folder the timing models written
+# from it. The run name is required, because the table names its run.
+AGREEMENT_FLOW    ?= $(FLOW_DIR)
+AGREEMENT_SIGNOFF ?= $(or $(SIGNOFF_DIR),build/signoff)/full
+AGREEMENT_VIEWS   ?= $(HANDOFF_DIR)
+AGREEMENT_SDC     ?= constraints/zaratite_func.sdc
+AGREEMENT_RUN     ?=
+AGREEMENT_DIR     ?= build/checks/view_agreement
+AGREEMENT_TABLE   ?= $(AGREEMENT_DIR)/view_agreement.rst
+
+# This input's view is less than 0.1 ns pessimistic at the slow corner on
+# both grades, so setup lowered by 0.2 ns crosses the 10 ps bound.
+AGREEMENT_BAD_PIN := scan_in[3]
+
+# Sign-off's own timer, OpenROAD, times both sides, as in worst_paths.mk.
+AGREEMENT_TIMER := openroad -exit -no_init -no_splash -threads 4
+
+# $(call agreement_session,SIDE,CORNER,LIBERTY,FOLDER): one side at one corner
+define agreement_session
+	AGREEMENT_SIDE=$(1) AGREEMENT_CORNER=$(2) AGREEMENT_LIB=$(3) AGREEMENT_DIR=$(4) \
+	    AGREEMENT_FLOW=$(AGREEMENT_FLOW) AGREEMENT_SIGNOFF=$(AGREEMENT_SIGNOFF) \
+	    AGREEMENT_VIEWS=$(AGREEMENT_VIEWS) AGREEMENT_SDC=$(AGREEMENT_SDC) \
+	    $(AGREEMENT_TIMER) scripts/view_agreement.tcl > $(4)/$(1)_$(2).log 2>&1
+endef
+
+# $(call agreement_summary,FOLDER,TABLE,RUN): comparison and table, log in FOLDER
+define agreement_summary
+	AGREEMENT_DIR=$(1) AGREEMENT_TABLE=$(2) AGREEMENT_RUN="$(3)" \
+	    $(AGREEMENT_TIMER) scripts/view_agreement.tcl > $(1)/summary.log 2>&1
+endef
+
+# The layout and the model of each corner, each in a session of its own,
+# then the comparison. The model's session moves the port delays by the
+# reference arrivals that the layout's session of that corner wrote, so the
+# layout goes first.
+view-agreement: scripts/view_agreement.tcl
+	@test -n "$(AGREEMENT_RUN)" || { echo "view-agreement: set AGREEMENT_RUN, for example \"run 11\""; exit 1; }
+	@mkdir -p $(AGREEMENT_DIR)
+	@rm -f $(AGREEMENT_DIR)/*.tsv $(AGREEMENT_DIR)/summary.log
+	@for corner in slow fast; do \
+	    for side in flat view; do \
+	        $(call agreement_session,$${side},$${corner},$(AGREEMENT_VIEWS)/zaratite_$${corner}.lib,$(AGREEMENT_DIR)) \
+	            || { tail -20 $(AGREEMENT_DIR)/$${side}_$${corner}.log; exit 1; }; \
+	        tail -1 $(AGREEMENT_DIR)/$${side}_$${corner}.log; \
+	    done; \
+	done
+	@$(call agreement_summary,$(AGREEMENT_DIR),$(AGREEMENT_TABLE),$(AGREEMENT_RUN)) \
+	    || { grep -v "^\[INFO" $(AGREEMENT_DIR)/summary.log; exit 1; }
+	@tail -1 $(AGREEMENT_DIR)/summary.log
+
+# The slow view of the last view-agreement run with the setup of one input
+# lowered by 0.2 ns must fail on that input, and the same comparison of the
+# unchanged figures must not name it.
+AGREEMENT_BAD       := $(AGREEMENT_DIR)/bad
+AGREEMENT_BAD_SETUP := $(AGREEMENT_BAD_PIN): the view's setup slack at the slow corner
+
+view-agreement_bad: scripts/view_agreement.tcl
+	@for figures in flat_slow flat_fast view_slow view_fast; do \
+	    test -f $(AGREEMENT_DIR)/$$figures.tsv \
+	        || { echo "view-agreement_bad: no $(AGREEMENT_DIR)/$$figures.tsv, run make view-agreement first"; exit 1; }; \
+	done
+	@rm -rf $(AGREEMENT_BAD)
+	@mkdir -p $(AGREEMENT_BAD)/reference
+	@cp $(AGREEMENT_DIR)/flat_slow.tsv $(AGREEMENT_DIR)/flat_fast.tsv $(AGREEMENT_DIR)/view_fast.tsv $(AGREEMENT_BAD)/
+	@cp $(AGREEMENT_DIR)/*.tsv $(AGREEMENT_BAD)/reference/
+	@AGREEMENT_LOWER_PIN="$(AGREEMENT_BAD_PIN)" AGREEMENT_LOWER_NS=0.2 AGREEMENT_DIR=$(AGREEMENT_BAD) \
+	    AGREEMENT_LIB=$$(sed -n 's/^# view\t//p' $(AGREEMENT_DIR)/view_slow.tsv) \
+	    AGREEMENT_LOWER_OUT=$(AGREEMENT_BAD)/zaratite_slow.lib \
+	    $(AGREEMENT_TIMER) scripts/view_agreement.tcl > $(AGREEMENT_BAD)/lower.log 2>&1 \
+	    || { tail -5 $(AGREEMENT_BAD)/lower.log; exit 1; }
+	@$(call agreement_session,view,slow,$(AGREEMENT_BAD)/zaratite_slow.lib,$(AGREEMENT_BAD)) \
+	    || { tail -20 $(AGREEMENT_BAD)/view_slow.log; exit 1; }
+	@$(call agreement_summary,$(AGREEMENT_BAD)/reference,$(AGREEMENT_BAD)/reference/view_agreement.rst,the unchanged views) || true
+	@if grep -qF "FAIL  $(AGREEMENT_BAD_SETUP)" $(AGREEMENT_BAD)/reference/summary.log; then \
+	    echo "view-agreement_bad: the setup of $(AGREEMENT_BAD_PIN) is optimistic already in the unchanged view"; exit 1; fi
+	@grep -q "port slacks compared" $(AGREEMENT_BAD)/reference/summary.log \
+	    || { echo "view-agreement_bad: the unchanged figures could not be compared"; exit 1; }
+	@if $(call agreement_summary,$(AGREEMENT_BAD),$(AGREEMENT_BAD)/view_agreement.rst,the lowered view); then \
+	    echo "view-agreement_bad: the lowered setup of $(AGREEMENT_BAD_PIN) passed"; exit 1; fi
+	@grep -F "FAIL  $(AGREEMENT_BAD_SETUP)" $(AGREEMENT_BAD)/summary.log | grep -F "(optimistic)" \
+	    || { echo "view-agreement_bad: no optimism reported for $(AGREEMENT_BAD_PIN)"; tail -5 $(AGREEMENT_BAD)/summary.log; exit 1; }
+	@echo "view-agreement_bad: failed on the lowered setup of $(AGREEMENT_BAD_PIN), as it must"
