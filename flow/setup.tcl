@@ -59,23 +59,6 @@ if {[regexp -line {^\[WARNING STA-\d+\].*(not found|does nothing).*$} $sdc_messa
 }
 
 # ----------------------------------------------------------------------------
-# Wires and cells
-# ----------------------------------------------------------------------------
-
-# Layer and wire resistance and capacitance come from the kit's flow platform,
-# the same values that sign-off extracts against.
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-
-# Signals and clocks route on Metal2 to Metal5. The floorplan sets this once
-# it has made the tracks.
-if {[info exists stage_input]} {
-    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-}
-
-# Repair may not bring in the plain clock gate, the bus keeper or latches.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll*}
-
-# ----------------------------------------------------------------------------
 # Steps of a grade
 # ----------------------------------------------------------------------------
 
@@ -90,3 +73,23 @@ proc grade_step {name} {
         uplevel #0 [list source $script]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Wires and cells
+# ----------------------------------------------------------------------------
+
+# Layer and wire resistance and capacitance come from the kit's flow platform.
+# Its settings also give every via 0.002 ohm in the database, where the
+# technology LEF and sign-off's extraction have 20 ohm; the standard grade is
+# built with them as released, and the faster grade sets the LEF's back.
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+grade_step after_wire_rc
+
+# Signals and clocks route on Metal2 to Metal5. The floorplan sets this once
+# it has made the tracks.
+if {[info exists stage_input]} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+# Repair may not bring in the plain clock gate, the bus keeper or latches.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll*}
