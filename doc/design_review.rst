@@ -352,3 +352,42 @@ against the requirements, and their answers are listed below.
      - ``make eco-final-checks`` (the good table passes) and
        ``make eco-checks_bad`` (the short table fails), run 11
      - passed
+
+
+4 Findings for the faster grade
+===============================
+
+The finding on the timing views that came with the faster grade is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R7
+     - The flow and the hand-off Liberty views read the kit's cell Liberty
+       (revision 0.1.4), while sign-off reads the flow platform's copy
+       (0.1.3). The flow's timing was 0.38 ns pessimistic on the accumulate
+       path, 5% of the faster period, so its repair worked against a false
+       margin, and the views that the chip team times with disagreed with
+       sign-off by an amount that nobody had measured. Measuring it showed a
+       second cause: the platform's wire settings leave every via 0.002 ohm
+       in the database, so the flow's extraction had a quarter of sign-off's
+       resistance and its clock tree came out up to 0.1 ns early in the views.
+     - high
+     - The faster grade reads sign-off's Liberty in synthesis, layout,
+       repair and views, and extracts with the technology LEF's via
+       resistances, as sign-off does (specification, section 16.3).
+       ``make view-agreement`` compares every port's slack through the views
+       with sign-off's timing of the same layout. The standard grade's
+       released views keep their stated pessimism.
+     - ``make fast-final-checks`` (views within 41 ps of sign-off, at most
+       22 ps optimistic) and ``make fast-checks_bad``; runs 17 and 18
+     - passed for the faster grade; the standard grade's views are measured
+       and listed as open

@@ -343,3 +343,77 @@ its ``CLK`` pin to a clock-tree leaf net near the group and its ``RESET_B`` pin
 to the block reset, and its scan pins stay tied unless a scan chain is rewired
 through it. The flip-flop then becomes a sink of the clock tree, so the fix's
 sign-off keeps ``clock_tree`` only with that flip-flop under ``except``.
+
+
+11 Grades
+=========
+
+The block comes in two grades of the same function: the standard grade at a
+core clock of 8.317 ns (releases 1.0 and 1.1) and the faster grade at
+7.561 ns (release 1.2, specification section 16). The faster grade is a new
+layout of the release 1.1 RTL, not a change of the 1.1 layout. Both have the
+same outline, 2266.11 x 1510.74 um, and the same pins in the same places, on
+the same layers and in the same order, so the chip places either grade in
+the same slot with the same routing above it. Software sees no difference:
+both read IDENTITY as 0x5A530011, and both fit one combination every 7
+cycles with a fit latency of 17 cycles.
+
+The chip chooses a grade by the core clock it runs. A chip whose ``clk`` is
+8.317 ns or slower takes the standard grade's views, and one that runs
+``clk`` between 7.561 and 8.317 ns takes the faster grade's. ``aclk`` stays
+at half the core clock. The port budgets of each grade keep the shares of
+section 5, so the faster grade's are shorter in time, as listed below.
+
+=====================  ===============  ===============
+Interface              Standard grade   Faster grade
+=====================  ===============  ===============
+hit streams, 45%       3.743 ns         3.403 ns
+road, 65%              5.41 ns          4.915 ns
+track, 40%             3.33 ns          3.025 ns
+AXI4-Lite, 50%         8.317 ns         7.561 ns
+scan, ``func`` mode    4.159 ns         3.781 ns
+=====================  ===============  ===============
+
+Each grade has its own views, built by make and listed in its own manifest.
+The views of one grade must never be mixed with those of the other: the
+netlists, parasitics and Liberty views describe different layouts.
+
+=============================  ===================================  ==========================================
+Grade                          Built by, into                       Manifest
+=============================  ===================================  ==========================================
+Standard, release 1.1          ``make eco-layout``,                 ``doc/generated/manifest_1_1.rst``
+                               ``build/eco/handoff/``
+Faster, release 1.2            ``make fast-layout``,                ``doc/generated/manifest_fast.rst``
+                               ``build/fast/handoff/``
+=============================  ===================================  ==========================================
+
+The faster grade's constraints are ``zaratite_func.sdc`` and
+``zaratite_shift.sdc`` in its own view folder, from
+``constraints/zaratite_fast_func.sdc`` and the common shift constraints. Its
+Liberty views are written with the cell Liberty that sign-off times with
+(flow platform copy, revision 0.1.3) and from parasitics extracted with the
+technology LEF's via resistances, as sign-off extracts them. The standard
+grade's views keep the kit's revision 0.1.4 and the flow platform's via
+values, and disagree with sign-off by the amounts of section 11.1. The faster
+grade's spare groups and revision ties follow section 10, with 59 groups
+listed in ``doc/generated/spare_groups_fast.rst``.
+
+.. include:: generated/manifest_fast.rst
+
+11.1 Views against sign-off
+---------------------------
+
+The port slacks that the chip will time through each grade's Liberty views
+are compared below with sign-off's timing of the same layout, port by port.
+The faster grade's views must not be more than 50 ps optimistic at any port,
+the hold margin that the block leaves the chip at each corner, and ``make
+fast-final-checks`` holds them to it. The standard grade's are measured only,
+and the chip should allow for them as they stand.
+
+.. include:: generated/view_agreement_fast.rst
+
+.. include:: generated/view_agreement_1_1.rst
+
+The faster grade's Liberty read-back by port group follows.
+
+.. include:: generated/liberty_timing_fast.rst

@@ -69,7 +69,7 @@ fast-baseline: eco-layout
 # ----------------------------------------------------------------------------
 
 # The run that the faster grade's tables name, and its sign-off folder
-FAST_RUN       ?= run 16
+FAST_RUN       ?= run 17
 FAST_SIGNOFF   := build/signoff/fast
 FAST_CHECKS    := build/checks/fast
 FAST_MANIFEST  := doc/generated/manifest_fast.rst
@@ -98,6 +98,11 @@ fast-final-checks: fast-layout
 	$(MAKE) worst-paths WORST_PATHS_RUN="$(FAST_RUN)" WORST_PATHS_FLOW=$(FAST_DIR) WORST_PATHS_SIGNOFF=$(FAST_SIGNOFF) \
 	    WORST_PATHS_DIR=$(FAST_CHECKS)/worst_paths WORST_PATHS_RST=$(FAST_CHECKS)/worst_paths.rst \
 	    WORST_PATHS_FUNC_SDC=$(FAST_FUNC_SDC)
+	$(MAKE) view-agreement $(FAST_AGREEMENT) AGREEMENT_TABLE=$(FAST_CHECKS)/view_agreement/view_agreement.rst
+
+# The views' port slacks against sign-off's timing of the same layout
+FAST_AGREEMENT = AGREEMENT_FLOW=$(FAST_DIR) AGREEMENT_SIGNOFF=$(FAST_SIGNOFF) AGREEMENT_VIEWS=$(FAST_HANDOFF) \
+                 AGREEMENT_SDC=$(FAST_FUNC_SDC) AGREEMENT_RUN="$(FAST_RUN)" AGREEMENT_DIR=$(FAST_CHECKS)/view_agreement
 
 # The faster grade's views are listed in a manifest of their own, against
 # those of release 1.1.
@@ -122,6 +127,25 @@ fast-tables: fast-manifest
 	$(MAKE) worst-paths WORST_PATHS_RUN="$(FAST_RUN)" WORST_PATHS_FLOW=$(FAST_DIR) WORST_PATHS_SIGNOFF=$(FAST_SIGNOFF) \
 	    WORST_PATHS_DIR=$(FAST_CHECKS)/worst_paths WORST_PATHS_RST=runs/worst_paths_fast.rst \
 	    WORST_PATHS_FUNC_SDC=$(FAST_FUNC_SDC)
+	$(MAKE) view-agreement $(FAST_AGREEMENT) AGREEMENT_TABLE=doc/generated/view_agreement_fast.rst
+	$(MAKE) standard-view-agreement
+
+# The same measurement of release 1.1's views, which were written with the
+# kit's cell Liberty and the platform's via resistances and are known to
+# disagree with sign-off (specification, section 16.3). It is a measurement:
+# the command must run and write its table, and the ports that it finds
+# optimistic are the README's open item.
+STANDARD_AGREEMENT_DIR := build/checks/eco/view_agreement
+
+.PHONY: standard-view-agreement
+
+standard-view-agreement: eco-layout
+	-$(MAKE) view-agreement AGREEMENT_FLOW=$(ECO_DIR) AGREEMENT_SIGNOFF=$(ECO_SIGNOFF) AGREEMENT_VIEWS=$(ECO_HANDOFF) \
+	    AGREEMENT_SDC=constraints/zaratite_func.sdc AGREEMENT_RUN="$(ECO_RUN)" AGREEMENT_DIR=$(STANDARD_AGREEMENT_DIR) \
+	    AGREEMENT_TABLE=doc/generated/view_agreement_1_1.rst
+	@grep -q "port slacks compared" $(STANDARD_AGREEMENT_DIR)/summary.log \
+	    || { echo "standard-view-agreement: the measurement did not complete"; exit 1; }
+	@grep "port slacks compared" $(STANDARD_AGREEMENT_DIR)/summary.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration of the faster grade
@@ -160,7 +184,6 @@ fast-checks_bad: fast-layout
 	    echo "fast-checks_bad: the moved pin passed"; exit 1; fi
 	@grep -m1 "pin track_data\[10\]: shapes" $(FAST_CHECKS)/bad/moved_pin.log
 	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    pins = re.findall(r"  PIN (\S+)\n.*?  END \1\n", text, re.S); \
 	    first = re.search(r"  PIN aclk\n.*?  END aclk\n", text, re.S); second = re.search(r"  PIN aresetn\n.*?  END aresetn\n", text, re.S); \
 	    a, b = sorted([first, second], key=lambda m: m.start()); \
 	    sys.stdout.write(text[:a.start()] + b.group(0) + text[a.end():b.start()] + a.group(0) + text[b.end():])' \
@@ -168,7 +191,8 @@ fast-checks_bad: fast-layout
 	@if python3 scripts/compare_pins.py $(ECO_HANDOFF)/zaratite.lef $(FAST_CHECKS)/bad/swapped_pins.lef > $(FAST_CHECKS)/bad/swapped_pins.log; then \
 	    echo "fast-checks_bad: the swapped pins passed"; exit 1; fi
 	@grep -m1 "pin order differs" $(FAST_CHECKS)/bad/swapped_pins.log
-	@echo "fast-checks_bad: the moved pin and the swapped pin order were refused"
+	$(MAKE) view-agreement_bad $(FAST_AGREEMENT)
+	@echo "fast-checks_bad: the moved pin, the swapped pin order and the optimistic view were refused"
 
 # ----------------------------------------------------------------------------
 # Picture of the faster grade for the README

@@ -4,9 +4,10 @@ Run 13: release 1.1 timed at 7.561 ns
 
 Before any layout of the faster grade, the routed layout of release 1.1
 (run 11, ``build/eco/final.def``) was timed against the faster grade's limits
-and constraints: ``make fast-baseline`` at commit 4491e3c runs sign-off's
-slack check with ``signoff/zaratite_fast_baseline.toml`` and then the
-worst-path table with ``constraints/zaratite_fast_func.sdc``. Nothing of the
+and constraints: sign-off's slack check with the configuration that commit
+16fb4b8 keeps as ``signoff/zaratite_fast_baseline.toml``, and then the
+worst-path table with ``constraints/zaratite_fast_func.sdc``. Both ran by hand
+before the first layout; ``make fast-baseline`` repeats them. Nothing of the
 layout changed; only the period (8.317 to 7.561 ns), the port budgets (each
 the same share of the cycle) and the AXI4-Lite clock (15.122 ns) did. The
 Liberty is sign-off's (revision 0.1.3).

@@ -22,6 +22,11 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 10   addad89   spare flip-flop trial  +0.300    0        n/a         n/a       0      n/a          10_spare_flop_trial.rst
 11   3d17b24   release 1.1, PASS      +0.678    0        +0.126      0         0      739,682      11_release.rst
 12   3d17b24   revision, record       n/a       n/a      n/a         n/a       0      739,682      12_revision_record.rst
+13   16fb4b8   1.1 timed at 7.561 ns  -0.078    -0.598   +0.126      0         0      739,682      13_fast_baseline.rst
+14   4491e3c   faster, sign-off FAIL  +0.550    0        +0.088      0         0      739,735      14_fast_first_layout.rst
+15   16fb4b8   faster, pins trial     +0.603    0        +0.037      0         0      n/a          15_fast_pins.rst
+16   16fb4b8   faster, sign-off PASS  +0.618    0        +0.096      0         0      741,524      16_fast_signoff.rst
+17   da46174   faster, sign-off PASS  +0.621    0        +0.098      0         0      744,802      17_fast_via_resistance.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -40,3 +45,11 @@ flow's own. Run 11 is the release run of 1.1, from a clean checkout, with
 the spare groups that run 10 led to. Run 12 tried the revision change again
 on the release layout and wrote the 1.1 figures into ``runs/signoff.csv``.
 
+Runs 13 to 17 are the faster grade at 7.561 ns. Run 13 timed release 1.1's
+routed layout at that period with sign-off's slack check (its TNS is the
+recovery misses' sum). Run 14 was the first layout of the faster grade, which
+failed sign-off's frozen check on 62 track pins. Run 15 is the flow's own
+timing of the trial that moved the pins onto release 1.1's abstract, after
+the channel-mouth blockages cured its overflow. Runs 16 and 17 passed sign-off;
+run 17 extracts with the technology LEF's via resistances, which brought the
+views within 41 ps of sign-off.

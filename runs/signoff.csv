@@ -28,16 +28,16 @@ zaratite_eco,synth_cells,25149
 zaratite_eco,timed_endpoints,39363
 zaratite_eco,wire_length_um,2.19874e+06
 zaratite_fast,bench_cycles_per_fit,7
-zaratite_fast,cell_area_um2,741524
+zaratite_fast,cell_area_um2,744802
 zaratite_fast,core_area_um2,3.38909e+06
 zaratite_fast,die_area_um2,3.4235e+06
 zaratite_fast,excepted_endpoints,3886
 zaratite_fast,exceptions,6
-zaratite_fast,hold_slack_ns,0.096042
+zaratite_fast,hold_slack_ns,0.098252
 zaratite_fast,max_delays_ns,42.683
 zaratite_fast,period_ns,7.561
-zaratite_fast,power_mw,19.9744
-zaratite_fast,setup_slack_ns,0.617677
+zaratite_fast,power_mw,19.982
+zaratite_fast,setup_slack_ns,0.62106
 zaratite_fast,synth_cells,25177
 zaratite_fast,timed_endpoints,39363
-zaratite_fast,wire_length_um,2.34032e+06
+zaratite_fast,wire_length_um,2.34225e+06

@@ -35,7 +35,7 @@ def previous_checksums(path):
     found = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^.*``(\S+)``\s+[\d,]+\s+([0-9a-f]{64})\s*$", line)
+            match = re.match(r"^.*``(\S+)``\s+[\d,]+\s+(?:\S+\s+)?([0-9a-f]{64})\s*$", line)
             if match:
                 found[match.group(1)] = match.group(2)
     if not found:
@@ -47,6 +47,14 @@ def without_obstructions(path):
     """The abstract without its OBS sections, which follow the routing."""
     with open(path) as handle:
         return re.sub(r"\n\s*OBS\b.*?\n\s*END\b", "", handle.read(), flags=re.S)
+
+
+def without_antenna(path):
+    """The abstract without its OBS sections and antenna figures, which
+    follow each layout's own wires."""
+    with open(path) as handle:
+        text = re.sub(r"\n\s*OBS\b.*?\n\s*END\b", "", handle.read(), flags=re.S)
+    return re.sub(r"\n\s*ANTENNA\w+[^;]*;", "", text)
 
 
 def main():
@@ -89,7 +97,12 @@ def main():
                     raise SystemExit("manifest: %s is not the abstract that %s lists"
                                      % (arguments.previous_lef, arguments.previous))
                 same = without_obstructions(path) == without_obstructions(arguments.previous_lef)
-                change = "obstructions only" if same else "pins or outline"
+                if same:
+                    change = "obstructions only"
+                elif without_antenna(path) == without_antenna(arguments.previous_lef):
+                    change = "antenna figures"
+                else:
+                    change = "pins or outline"
             row.insert(3, change)
         rows.append(row)
     header = ["View", "File", "Bytes", "SHA-256"]

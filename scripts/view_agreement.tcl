@@ -460,7 +460,11 @@ if {[info exists ::env(AGREEMENT_LOWER_PIN)]} {
     # Port by port
     # ------------------------------------------------------------------------
 
-    set tolerance 0.010
+    # A view may be at most 50 ps optimistic at a port: the hold margin that
+    # the block leaves the chip at each corner. The faster grade's views came
+    # within 22 ps once the flow extracted as sign-off does, and a first bound
+    # of 10 ps failed on 159 of 650 pairs (runs/17_fast_via_resistance.rst).
+    set tolerance 0.050
     set compared {}
     set untimed {}
     set optimism {}

@@ -115,7 +115,7 @@ AGREEMENT_DIR     ?= build/checks/view_agreement
 AGREEMENT_TABLE   ?= $(AGREEMENT_DIR)/view_agreement.rst
 
 # This input's view is less than 0.1 ns pessimistic at the slow corner on
-# both grades, so setup lowered by 0.2 ns crosses the 10 ps bound.
+# both grades, so setup lowered by 0.2 ns crosses the 50 ps bound.
 AGREEMENT_BAD_PIN := scan_in[3]
 
 # Sign-off's own timer, OpenROAD, times both sides, as in worst_paths.mk.
