@@ -27,6 +27,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 15   16fb4b8   faster, pins trial     +0.603    0        +0.037      0         0      n/a          15_fast_pins.rst
 16   16fb4b8   faster, sign-off PASS  +0.618    0        +0.096      0         0      741,524      16_fast_signoff.rst
 17   da46174   faster, sign-off PASS  +0.621    0        +0.098      0         0      744,802      17_fast_via_resistance.rst
+18   84a2aa9   release 1.2, PASS      +0.621    0        +0.098      0         0      744,802      18_release.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -53,3 +54,4 @@ timing of the trial that moved the pins onto release 1.1's abstract, after
 the channel-mouth blockages cured its overflow. Runs 16 and 17 passed sign-off;
 run 17 extracts with the technology LEF's via resistances, which brought the
 views within 41 ps of sign-off.
+Run 18 is the release run from a clean checkout, with all three levels.

@@ -20,12 +20,14 @@ MHz, 10% faster): a new layout of the 1.1 RTL, with the same outline and
 pins, so that the chip can place either grade in the same slot. Releases 1.0
 and 1.1 passed the full sign-off run with its release bars from a clean
 checkout (SIGNOFF PASS, run 11 in [runs/](runs/runs.rst)), release 1.1 with
-sign-off's `frozen` check against the 1.0 layout. The faster grade passed
-the full sign-off run (run 17), with the `frozen` check against the 1.1
-layout's pins and outline; it is named release 1.2 once the release run from
-a clean checkout passes too. Nothing stands open in `tb/pending`. The standard grade's figures below are
+sign-off's `frozen` check against the 1.0 layout. Release 1.2 passed the
+full sign-off run with its release bars from a clean checkout of commit
+84a2aa9 (run 18), with the `frozen` check against the 1.1 layout's pins and
+outline, in the same run as releases 1.0 and 1.1 (SIGNOFF PASS at all three
+levels). Nothing stands open in `tb/pending`. The standard grade's figures below are
 from run 11 (commit 3d17b24) and the faster grade's from run 17 (commit
-da46174), unless a row says otherwise.
+da46174), which the release run 18 at commit 84a2aa9 reproduced byte for
+byte in its layouts, unless a row says otherwise.
 
 ## Targets and results
 
@@ -70,7 +72,7 @@ Each release is named by its commit. The repository keeps no tags.
 |---|---|---|---|---|
 | 1.0 | 63626e0 | run 07: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with 30 checks ([record](runs/07_release.rst)) | first release | `make handoff` into `build/flow/handoff/`; [manifest](doc/generated/manifest.rst), which `make manifest-check` still holds them to |
 | 1.1 | 3d17b24 | run 11: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with 31 checks, `frozen` passing ([record](runs/11_release.rst)) | IDENTITY register at 0x001C (0x5A530011), revision bits from tie-cell pairs, 66 spare-cell groups with a flip-flop each | `make eco-layout` into `build/eco/handoff/`; [manifest](doc/generated/manifest_1_1.rst) with the views that changed from 1.0 |
-| 1.2 | (release run to come) | run 17: full sign-off with `--record`, SIGNOFF PASS with 30 checks, `frozen` passing ([record](runs/17_fast_via_resistance.rst)) | the faster grade at 7.561 ns: a new layout of the 1.1 RTL with the 1.1 pins and outline, placed reset and scan enable trees, the cell Liberty and via resistances that sign-off times with, 59 spare groups | `make fast-layout` into `build/fast/handoff/` (GDS, abstract LEF, Liberty at both corners, netlist, SPEF, SDC by mode); [manifest](doc/generated/manifest_fast.rst) against 1.1 |
+| 1.2 | 84a2aa9 | run 18: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS for `zaratite`, `zaratite_eco` and `zaratite_fast`, `frozen` passing for 1.1 and 1.2, the record compared ([record](runs/18_release.rst)); figures of run 17, reproduced | the faster grade at 7.561 ns: a new layout of the 1.1 RTL with the 1.1 pins and outline, placed reset and scan enable trees, the cell Liberty and via resistances that sign-off times with, 59 spare groups | `make fast-layout` into `build/fast/handoff/` (GDS, abstract LEF, Liberty at both corners, netlist, SPEF, SDC by mode); [manifest](doc/generated/manifest_fast.rst) against 1.1 |
 
 Release 1.1 against release 1.0, both from run 11:
 
@@ -218,7 +220,8 @@ the floorplan, fanout, flow, latency and clock gating checks, the sign-off
 command's early check on each placed grade, and the equivalence of each
 stitched netlist with its RTL. The faster grade's placement takes its pins
 from release 1.1's abstract, so CI builds releases 1.0 and 1.1 on the way.
-A clean checkout with an empty HOME took 19 minutes (16 steps).
+A clean checkout of 84a2aa9 with an empty HOME passed all 16 steps in 23
+minutes, beside the release run, and an earlier one alone in 19.
 
 Other targets:
 
