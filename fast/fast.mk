@@ -91,18 +91,21 @@ fast-final-checks: fast-layout
 	$(MAKE) scan_shift SCAN_SHIFT_DATABASE=$(FAST_DB) SCAN_SHIFT_CHAINS=$(FAST_DIR)/05_scan_chains.txt \
 	    SCAN_SHIFT_DIR=$(FAST_CHECKS)/scan_shift
 	$(MAKE) check_gating GATING_NETLIST=$(FAST_DIR)/final.v GATING_DIR=$(FAST_CHECKS)/check_gating GATING_SPARES='spare_*'
-	$(MAKE) check_views VIEWS_DIR=$(FAST_HANDOFF) VIEWS_SDC=$(FAST_FUNC_SDC) VIEWS_CELL_LIBERTY=$(FAST_LIBERTY) VIEWS_BUILD= \
-	    VIEWS_WORK=$(FAST_CHECKS)/check_views VIEWS_TABLE=$(FAST_CHECKS)/liberty_timing.rst VIEWS_RUN="$(FAST_RUN)"
+	$(MAKE) view-agreement $(FAST_AGREEMENT) AGREEMENT_TABLE=$(FAST_CHECKS)/view_agreement/view_agreement.rst
+	$(MAKE) check_views $(FAST_READBACK) VIEWS_TABLE=$(FAST_CHECKS)/liberty_timing.rst
 	python3 eco/check_eco_cells.py --def $(FAST_DIR)/final.def --groups $(FAST_SPARE_GROUPS)
 	python3 scripts/compare_pins.py $(ECO_HANDOFF)/zaratite.lef $(FAST_HANDOFF)/zaratite.lef
 	$(MAKE) worst-paths WORST_PATHS_RUN="$(FAST_RUN)" WORST_PATHS_FLOW=$(FAST_DIR) WORST_PATHS_SIGNOFF=$(FAST_SIGNOFF) \
 	    WORST_PATHS_DIR=$(FAST_CHECKS)/worst_paths WORST_PATHS_RST=$(FAST_CHECKS)/worst_paths.rst \
 	    WORST_PATHS_FUNC_SDC=$(FAST_FUNC_SDC)
-	$(MAKE) view-agreement $(FAST_AGREEMENT) AGREEMENT_TABLE=$(FAST_CHECKS)/view_agreement/view_agreement.rst
 
-# The views' port slacks against sign-off's timing of the same layout
+# The views' port slacks against sign-off's timing of the same layout, and
+# the read-back, whose budgets count from the reference registers that the
+# agreement's timing of the layout found
 FAST_AGREEMENT = AGREEMENT_FLOW=$(FAST_DIR) AGREEMENT_SIGNOFF=$(FAST_SIGNOFF) AGREEMENT_VIEWS=$(FAST_HANDOFF) \
                  AGREEMENT_SDC=$(FAST_FUNC_SDC) AGREEMENT_RUN="$(FAST_RUN)" AGREEMENT_DIR=$(FAST_CHECKS)/view_agreement
+FAST_READBACK  = VIEWS_DIR=$(FAST_HANDOFF) VIEWS_SDC=$(FAST_FUNC_SDC) VIEWS_CELL_LIBERTY=$(FAST_LIBERTY) VIEWS_BUILD= \
+                 VIEWS_REFERENCE=$(FAST_CHECKS)/view_agreement VIEWS_WORK=$(FAST_CHECKS)/check_views VIEWS_RUN="$(FAST_RUN)"
 
 # The faster grade's views are listed in a manifest of their own, against
 # those of release 1.1.
@@ -122,30 +125,11 @@ fast-manifest-check: fast-layout eco-handoff scripts/manifest.py
 fast-tables: fast-manifest
 	python3 eco/check_eco_cells.py --def $(FAST_DIR)/final.def --groups $(FAST_SPARE_GROUPS) \
 	    --table doc/generated/spare_groups_fast.rst --run "$(FAST_RUN)"
-	$(MAKE) check_views VIEWS_DIR=$(FAST_HANDOFF) VIEWS_SDC=$(FAST_FUNC_SDC) VIEWS_CELL_LIBERTY=$(FAST_LIBERTY) VIEWS_BUILD= \
-	    VIEWS_WORK=$(FAST_CHECKS)/check_views VIEWS_TABLE=doc/generated/liberty_timing_fast.rst VIEWS_RUN="$(FAST_RUN)"
 	$(MAKE) worst-paths WORST_PATHS_RUN="$(FAST_RUN)" WORST_PATHS_FLOW=$(FAST_DIR) WORST_PATHS_SIGNOFF=$(FAST_SIGNOFF) \
 	    WORST_PATHS_DIR=$(FAST_CHECKS)/worst_paths WORST_PATHS_RST=runs/worst_paths_fast.rst \
 	    WORST_PATHS_FUNC_SDC=$(FAST_FUNC_SDC)
 	$(MAKE) view-agreement $(FAST_AGREEMENT) AGREEMENT_TABLE=doc/generated/view_agreement_fast.rst
-	$(MAKE) standard-view-agreement
-
-# The same measurement of release 1.1's views, which were written with the
-# kit's cell Liberty and the platform's via resistances and are known to
-# disagree with sign-off (specification, section 16.3). It is a measurement:
-# the command must run and write its table, and the ports that it finds
-# optimistic are the README's open item.
-STANDARD_AGREEMENT_DIR := build/checks/eco/view_agreement
-
-.PHONY: standard-view-agreement
-
-standard-view-agreement: eco-layout
-	-$(MAKE) view-agreement AGREEMENT_FLOW=$(ECO_DIR) AGREEMENT_SIGNOFF=$(ECO_SIGNOFF) AGREEMENT_VIEWS=$(ECO_HANDOFF) \
-	    AGREEMENT_SDC=constraints/zaratite_func.sdc AGREEMENT_RUN="$(ECO_RUN)" AGREEMENT_DIR=$(STANDARD_AGREEMENT_DIR) \
-	    AGREEMENT_TABLE=doc/generated/view_agreement_1_1.rst
-	@grep -q "port slacks compared" $(STANDARD_AGREEMENT_DIR)/summary.log \
-	    || { echo "standard-view-agreement: the measurement did not complete"; exit 1; }
-	@grep "port slacks compared" $(STANDARD_AGREEMENT_DIR)/summary.log
+	$(MAKE) check_views $(FAST_READBACK) VIEWS_TABLE=doc/generated/liberty_timing_fast.rst
 
 # ----------------------------------------------------------------------------
 # Continuous integration of the faster grade
@@ -192,7 +176,8 @@ fast-checks_bad: fast-layout
 	    echo "fast-checks_bad: the swapped pins passed"; exit 1; fi
 	@grep -m1 "pin order differs" $(FAST_CHECKS)/bad/swapped_pins.log
 	$(MAKE) view-agreement_bad $(FAST_AGREEMENT)
-	@echo "fast-checks_bad: the moved pin, the swapped pin order and the optimistic view were refused"
+	$(FAST_MAKE) check_views_bad $(FAST_READBACK)
+	@echo "fast-checks_bad: the moved pin, the swapped pin order, the optimistic view and the bad views of the read-back were refused"
 
 # ----------------------------------------------------------------------------
 # Picture of the faster grade for the README

@@ -78,11 +78,22 @@ def table(arguments):
                          span(outputs), worst("setup"), worst("hold")])
             title = ""
     clocks = []
+    references = {}
+    for corner, _ in CORNERS:
+        for row in figures[corner]:
+            if row["check"] == "reference":
+                references[(row["port"], corner)] = [float(value) for value in row["arc"].split()]
+    if references and len(references) != 4:
+        sys.exit("check_views: %d reference arrivals, not 4" % len(references))
     for corner, _ in CORNERS:
         for row in figures[corner]:
             if row["check"] == "insertion":
                 early, late = (float(value) for value in row["arc"].split())
                 clocks.append(["``%s``" % row["port"], corner, "%.3f" % early, "%.3f" % late])
+                if references:
+                    if (row["port"], corner) not in references:
+                        sys.exit("check_views: no reference arrival of %s at the %s corner" % (row["port"], corner))
+                    clocks[-1] += ["%.3f / %.3f" % tuple(references[(row["port"], corner)])]
     if len(clocks) != 4:
         sys.exit("check_views: %d clock insertion figures, not 4" % len(clocks))
     exempt = {}
@@ -99,14 +110,27 @@ def table(arguments):
         "counted from the block's clock pin, and the clock-to-output delay runs from",
         "the clock pin to the output pin with a 20 fF load. Inputs are driven by",
         "``sg13g2_buf_4``. The slacks are those of the port budgets in the ``func``",
-        "constraints, with ideal clocks that reach the chip's registers one maximum",
-        "clock tree path of the model after the block's clock pin, where a clock tree",
-        "builder that balances the block places them. Scan ports are timed as in",
-        "``func`` mode, and each reset is bounded by one period of its own clock,",
-        "with no hold check. No Liberty view is written for ``shift`` mode, which the",
-        "chip times from the netlist, the SPEF and ``zaratite_shift.sdc``.",
-        "",
     ]
+    if references:
+        lines += [
+            "constraints, counted as the constraints count them on the layout: from the",
+            "register nearest the mean clock arrival, late for maximum and early for",
+            "minimum delays, with the block's clock pin at the chip's clock edge.",
+            "Scan ports are timed as in ``func`` mode, and each reset is bounded by one",
+            "period of its own clock, with no hold check. No Liberty view is written for",
+            "``shift`` mode, which the chip times from the netlist, the SPEF and",
+            "``zaratite_shift.sdc``.",
+        ]
+    else:
+        lines += [
+            "constraints, with ideal clocks that reach the chip's registers one maximum",
+            "clock tree path of the model after the block's clock pin, where a clock tree",
+            "builder that balances the block places them. Scan ports are timed as in",
+            "``func`` mode, and each reset is bounded by one period of its own clock,",
+            "with no hold check. No Liberty view is written for ``shift`` mode, which the",
+            "chip times from the netlist, the SPEF and ``zaratite_shift.sdc``.",
+        ]
+    lines.append("")
     lines += rst_table(["Port group", "Corner", "Setup (ns)", "Hold (ns)", "Clock to output (ns)",
                         "Setup slack (ns)", "Hold slack (ns)"], rows)
     lines += [
@@ -114,9 +138,13 @@ def table(arguments):
         "The minimum and maximum clock tree paths of the models, which bound the",
         "delay from each clock pin to the registers and SRAM macros inside, are",
         "listed below.",
-        "",
     ]
-    lines += rst_table(["Clock", "Corner", "Minimum (ns)", "Maximum (ns)"], clocks)
+    header = ["Clock", "Corner", "Minimum (ns)", "Maximum (ns)"]
+    if references:
+        lines[-1] = "listed below with the early and late arrival of the reference register."
+        header.append("Reference (ns)")
+    lines.append("")
+    lines += rst_table(header, clocks)
     if exempt:
         lines += ["", "The ports below have no arc in the models, for the reason given.", ""]
         lines += rst_table(["Ports", "Reason"],

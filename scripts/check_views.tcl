@@ -234,14 +234,90 @@ link_design zaratite_wrapper
 # Constraints outside the block
 # ----------------------------------------------------------------------------
 
-source $::env(VIEWS_SDC)
+# With VIEWS_REFERENCE, the budgets count from the register that the
+# constraints take as the mean clock arrival, as on the layout. The folder
+# holds the view agreement's timing of the layout at each corner, whose
+# header gives that register's early and late arrival. Every -max port delay
+# moves by the late arrival and every -min delay by the early one, the timer's
+# own rule for a reference pin, and the block's clock pin gets the model's
+# clock tree paths back as latency, so that it sits at the chip's clock edge.
+set reference {}
+if {[info exists ::env(VIEWS_REFERENCE)] && $::env(VIEWS_REFERENCE) ne ""} {
+    set reference_file $::env(VIEWS_REFERENCE)/flat_$corner.tsv
+    if {![file isfile $reference_file]} {
+        finding reference "no reference arrivals in $reference_file"
+    } else {
+        set channel [open $reference_file]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^# corner\t(\S+)$} $line -> found] && $found ne $corner} {
+                finding reference "$reference_file is the $found corner's"
+            }
+            if {[regexp {^# reference_(\w+)\t(.*)$} $line -> clock value]} {
+                lassign $value register early late
+                if {![string is double -strict $early] || ![string is double -strict $late]} {
+                    finding reference "unreadable reference arrival of $clock in $reference_file"
+                    continue
+                }
+                dict set reference $clock [list $early $late $register]
+            }
+        }
+        close $channel
+    }
+    foreach clock {clk aclk} {
+        if {![dict exists $reference $clock]} { finding reference "no reference arrival of $clock for the $corner corner" }
+    }
+    if {[llength [lsearch -all $findings "reference *"]]} {
+        foreach line $findings { puts $report $line }
+        puts $report "check_views: [llength $findings] findings at the $corner corner, the budgets have no reference"
+        close $report
+        exit 1
+    }
 
-# The budgets count from the clock at the block's registers. A clock tree
-# builder balances the block by the model's maximum clock tree path, so the
-# block's clock pins are placed that far ahead of the chip's registers. With
-# ideal clocks the timer takes the minimum path off at the pin for early
-# arrivals and the maximum for late ones, so early arrivals get the
-# difference back as pin latency. Each path is checked to meet the pin there.
+    proc shifted_delay {command sign arguments} {
+        set clock ""
+        set sides {}
+        set words {}
+        set position -1
+        for {set index 0} {$index < [llength $arguments]} {incr index} {
+            set word [lindex $arguments $index]
+            if {$word eq "-clock"} {
+                set clock [lindex $arguments [incr index]]
+                lappend words $word $clock
+            } elseif {$word in {-min -max}} {
+                lappend sides [string range $word 1 end]
+            } else {
+                if {$position < 0 && [string is double -strict $word]} { set position [llength $words] }
+                lappend words $word
+            }
+        }
+        if {![dict exists $::reference $clock] || $position < 0} { error "check_views: cannot move the port delay '$arguments'" }
+        if {![llength $sides]} { set sides {min max} }
+        foreach side $sides {
+            set arrival [lindex [dict get $::reference $clock] [expr {$side eq "min" ? 0 : 1}]]
+            set moved [expr {[lindex $words $position] + $sign * $arrival}]
+            $command {*}[lreplace $words $position $position $moved] -$side
+        }
+    }
+    rename ::set_input_delay ::functional_input_delay
+    rename ::set_output_delay ::functional_output_delay
+    proc ::set_input_delay {args} { shifted_delay ::functional_input_delay 1 $args }
+    proc ::set_output_delay {args} { shifted_delay ::functional_output_delay -1 $args }
+    source $::env(VIEWS_SDC)
+    rename ::set_input_delay {}
+    rename ::set_output_delay {}
+    rename ::functional_input_delay ::set_input_delay
+    rename ::functional_output_delay ::set_output_delay
+} else {
+    source $::env(VIEWS_SDC)
+}
+
+# Without a reference the budgets count from the clock at the block's
+# registers as a clock tree builder would balance them, by the model's
+# maximum clock tree path, so the block's clock pins are placed that far
+# ahead of the chip's registers. With ideal clocks the timer takes the
+# minimum path off at the pin for early arrivals and the maximum for late
+# ones, so early arrivals get the difference back as pin latency. Each path
+# is checked to meet the pin there.
 proc tree_path {lib_text clock bound} {
     set start [string first "pin(\"$clock\")" $lib_text]
     set type [string first "timing_type : ${bound}_clock_tree_path" $lib_text $start]
@@ -256,6 +332,7 @@ set channel [open $lib_file]
 set lib_text [read $channel]
 close $channel
 set insertion {}
+set pin_clock {}
 foreach clock {clk aclk} {
     set early [tree_path $lib_text $clock min]
     set late  [tree_path $lib_text $clock max]
@@ -264,8 +341,15 @@ foreach clock {clk aclk} {
         continue
     }
     dict set insertion $clock [list $early $late]
-    set_clock_latency -min [expr {$early - $late}] [get_pins u_zaratite/$clock]
-    set_clock_latency -max 0.0 [get_pins u_zaratite/$clock]
+    if {[dict size $reference]} {
+        set_clock_latency -min $early [get_pins u_zaratite/$clock]
+        set_clock_latency -max $late [get_pins u_zaratite/$clock]
+        dict set pin_clock $clock 0.0
+    } else {
+        set_clock_latency -min [expr {$early - $late}] [get_pins u_zaratite/$clock]
+        set_clock_latency -max 0.0 [get_pins u_zaratite/$clock]
+        dict set pin_clock $clock [expr {-$late}]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -339,10 +423,10 @@ dict for {name direction} $lef_pins {
             finding arc "$name has no $check path through the model"
             continue
         }
-        if {[dict exists $figures clock] && [dict exists $insertion [dict get $figures clock]]} {
-            set late [lindex [dict get $insertion [dict get $figures clock]] 1]
-            if {abs([dict get $figures clock_delay] + $late) > 0.001} {
-                finding clock "$name $check path has the block's [dict get $figures clock] at [dict get $figures clock_delay] ns, not -$late ns"
+        if {[dict exists $figures clock] && [dict exists $pin_clock [dict get $figures clock]]} {
+            set wanted [dict get $pin_clock [dict get $figures clock]]
+            if {abs([dict get $figures clock_delay] - $wanted) > 0.001} {
+                finding clock "$name $check path has the block's [dict get $figures clock] at [dict get $figures clock_delay] ns, not $wanted ns"
             }
         }
         set arc [expr {[dict exists $figures arc] ? [dict get $figures arc] : ""}]
@@ -357,6 +441,9 @@ dict for {name direction} $lef_pins {
 }
 dict for {clock bounds} $insertion {
     puts $table [join [list $clock clock in insertion [join $bounds { }] ""] \t]
+}
+dict for {clock arrivals} $reference {
+    puts $table [join [list $clock clock in reference [join [lrange $arrivals 0 1] { }] ""] \t]
 }
 close $table
 

@@ -19,19 +19,25 @@ VIEWS_TABLE ?= doc/generated/liberty_timing.rst
 # VIEWS_CELL_LIBERTY names another folder.
 VIEWS_BUILD ?= handoff
 VIEWS_CELL_LIBERTY ?=
+# With VIEWS_REFERENCE, the folder of a view agreement run on the same
+# layout, the port budgets count from the constraints' reference registers
+# as on the layout; without it, from the model's latest clock tree path.
+VIEWS_REFERENCE ?=
+# The routed DEF whose nets the abstract's antenna figures describe
+VIEWS_DEF ?= $(FLOW_DIR)/final.def
 MANIFEST    ?= doc/generated/manifest.rst
 
 # ----------------------------------------------------------------------------
 # Read-back of the abstract and the Liberty views
 # ----------------------------------------------------------------------------
 
-# $(call views_run,CORNER,LEF,LIBERTY,NAME): exit status, report and figures
-# in VIEWS_WORK/NAME
+# $(call views_run,CORNER,LEF,LIBERTY,NAME[,REFERENCE]): exit status, report
+# and figures in VIEWS_WORK/NAME
 define views_run
 	@mkdir -p $(VIEWS_WORK)/$(4)
 	@rm -f $(VIEWS_WORK)/$(4)/*_$(1).*
 	@VIEWS_CORNER=$(1) VIEWS_LEF=$(2) VIEWS_LIB=$(3) VIEWS_WORK=$(VIEWS_WORK)/$(4) VIEWS_SDC=$(VIEWS_SDC) \
-	    CELL_LIBERTY_DIR=$(VIEWS_CELL_LIBERTY) $(PNR) scripts/check_views.tcl > $(VIEWS_WORK)/$(4)/check_$(1).log 2>&1; \
+	    CELL_LIBERTY_DIR=$(VIEWS_CELL_LIBERTY) VIEWS_REFERENCE=$(or $(5),$(VIEWS_REFERENCE)) $(PNR) scripts/check_views.tcl > $(VIEWS_WORK)/$(4)/check_$(1).log 2>&1; \
 	echo $$? > $(VIEWS_WORK)/$(4)/check_$(1).status; \
 	cat $(VIEWS_WORK)/$(4)/check_$(1).rpt 2> /dev/null || tail -20 $(VIEWS_WORK)/$(4)/check_$(1).log
 endef
@@ -64,13 +70,21 @@ check_views_bad: handoff scripts/check_views.tcl scripts/check_views.py scripts/
 	@grep -q "FAIL  $(VIEWS_BAD_PIN) is on the south edge" $(VIEWS_WORK)/moved_pin/check_slow.rpt
 	@test "$$(cat $(VIEWS_WORK)/no_arc/check_slow.status)" = 1
 	@grep -q "FAIL  $(VIEWS_BAD_ARC) has no setup path" $(VIEWS_WORK)/no_arc/check_slow.rpt
-	@if python3 scripts/lef_antenna.py --def $(FLOW_DIR)/final.def --lef $(VIEWS_WORK)/bad/wrong_antenna.lef \
+	@if python3 scripts/lef_antenna.py --def $(VIEWS_DEF) --lef $(VIEWS_WORK)/bad/wrong_antenna.lef \
 	    --out $(VIEWS_WORK)/bad/antenna_out.lef > $(VIEWS_WORK)/bad/antenna.log 2>&1; then \
 	    echo "check_views_bad: the wrong antenna area passed"; exit 1; \
 	fi
 	@cat $(VIEWS_WORK)/bad/antenna.log
 	@grep -q "FAIL  $(VIEWS_BAD_ANTENNA):" $(VIEWS_WORK)/bad/antenna.log
 	@echo "check_views_bad: the moved pin, the missing arcs and the wrong antenna area were refused"
+ifneq ($(VIEWS_REFERENCE),)
+	@mkdir -p $(VIEWS_WORK)/bad/no_reference
+	@grep -v '^# reference_aclk' $(VIEWS_REFERENCE)/flat_slow.tsv > $(VIEWS_WORK)/bad/no_reference/flat_slow.tsv
+	$(call views_run,slow,$(VIEWS_DIR)/zaratite.lef,$(VIEWS_DIR)/zaratite_slow.lib,no_reference,$(VIEWS_WORK)/bad/no_reference)
+	@test "$$(cat $(VIEWS_WORK)/no_reference/check_slow.status)" = 1
+	@grep -q "FAIL  no reference arrival of aclk for the slow corner" $(VIEWS_WORK)/no_reference/check_slow.rpt
+	@echo "check_views_bad: the reference without the aclk register was refused"
+endif
 
 # ----------------------------------------------------------------------------
 # Manifest
