@@ -25,6 +25,7 @@ include scripts/worst_paths.mk
 include eco/eco.mk
 include eco/spares.mk
 include fast/fast.mk
+include eco/eco_views.mk
 
 .DEFAULT_GOAL := all
 
@@ -40,7 +41,7 @@ SIGNOFF_DIR        := build/signoff
 # ----------------------------------------------------------------------------
 
 all: cases-check model-test bench-all bench-alt place layout_picture layout manifest final-checks \
-     eco-layout eco-manifest eco-final-checks fast-layout fast-manifest fast-final-checks
+     eco-layout eco-manifest eco-final-checks fast-layout fast-manifest fast-final-checks eco-views eco-views-manifest
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -97,7 +98,7 @@ final-checks: $(FINAL_DB)
 # figures. SIGNOFF_FLAGS takes --release for a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: layout eco-layout fast-layout
+signoff: layout eco-layout fast-layout eco-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; \
 	status=$$?; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
@@ -105,16 +106,18 @@ signoff: layout eco-layout fast-layout
 	$(MAKE) final-checks || status=1; \
 	$(MAKE) eco-final-checks || status=1; \
 	$(MAKE) fast-final-checks || status=1; \
-	$(MAKE) eco-checks_bad spares_bad fast-checks_bad || status=1; \
+	$(MAKE) eco-checks_bad spares_bad fast-checks_bad eco-views-checks_bad || status=1; \
 	$(MAKE) run-tables || status=1; \
 	exit $$status
 
-# Release 1.0's views must match its manifest, and the tables describe the
-# views of release 1.1 and of the faster grade, which are handed over.
+# The views of every release must match their manifests, and the tables
+# describe the layouts of releases 1.1 and 1.2 and the views handed over,
+# those of releases 1.1.1 and 1.2.
 run-tables:
 	$(MAKE) manifest-check
 	$(MAKE) eco-tables
 	$(MAKE) fast-tables
+	$(MAKE) eco-views-tables
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -127,7 +130,7 @@ test: ci
 # hold the stitched chains and the placed design.
 CI_STEPS := model-test cases-check signoff-quick signoff-quick-eco place check_flow check_floorplan check_fanout \
             fit_latency check_gating_synth signoff-early equivalence \
-            signoff-quick-fast fast-place fast-ci-checks signoff-early-fast
+            signoff-quick-fast fast-place fast-ci-checks signoff-early-fast eco-views-ci
 
 check_gating_synth: $(NETLIST)
 	$(MAKE) check_gating GATING_NETLIST=$(NETLIST)

@@ -205,33 +205,39 @@ eco-final-checks: eco-layout
 	$(MAKE) reset_xcheck RESET_XCHECK_NETLIST=$(ECO_DIR)/final.v RESET_XCHECK_DIR=$(ECO_CHECKS)/reset_xcheck
 	$(MAKE) scan_shift SCAN_SHIFT_DATABASE=$(ECO_FINAL_DB) SCAN_SHIFT_DIR=$(ECO_CHECKS)/scan_shift
 	$(MAKE) check_gating GATING_NETLIST=$(ECO_DIR)/final.v GATING_DIR=$(ECO_CHECKS)/check_gating GATING_SPARES='spare_*'
-	$(MAKE) check_views VIEWS_DIR=$(ECO_HANDOFF) VIEWS_WORK=$(ECO_CHECKS)/check_views \
-	    VIEWS_TABLE=$(ECO_CHECKS)/liberty_timing.rst VIEWS_RUN="$(ECO_RUN)"
 	$(MAKE) eco-frozen-check
 	python3 eco/check_eco_cells.py --def $(ECO_DIR)/final.def --groups $(ECO_SPARE_GROUPS)
+	$(MAKE) eco-views-checks
 
-# Release 1.0's views must still be the ones that its manifest lists.
-manifest-check: handoff scripts/manifest.py
+# The views of every release must still be the ones that its manifest lists.
+manifest-check: handoff eco-handoff fast-layout eco-views scripts/manifest.py
 	@mkdir -p $(ECO_CHECKS)
 	@python3 scripts/manifest.py --dir $(HANDOFF_DIR) --out $(ECO_CHECKS)/manifest_1_0.rst --run "$(RUN_NAME)"
 	@diff $(MANIFEST) $(ECO_CHECKS)/manifest_1_0.rst \
 	    || { echo "manifest-check: the views of release 1.0 differ from $(MANIFEST)"; exit 1; }
 	@echo "manifest-check: the views of release 1.0 match $(MANIFEST)"
+	@python3 scripts/manifest.py --dir $(ECO_HANDOFF) --out $(ECO_CHECKS)/manifest_1_1.rst --run "$(ECO_RUN)" \
+	    --previous $(MANIFEST) --previous-name "1.0" --previous-lef $(HANDOFF_DIR)/zaratite.lef
+	@diff $(ECO_MANIFEST) $(ECO_CHECKS)/manifest_1_1.rst \
+	    || { echo "manifest-check: the views of release 1.1 differ from $(ECO_MANIFEST)"; exit 1; }
+	@echo "manifest-check: the views of release 1.1 match $(ECO_MANIFEST)"
+	@$(MAKE) --no-print-directory fast-manifest-check
+	@$(MAKE) --no-print-directory eco-views-manifest-check
 
 # Release 1.1's manifest says which views changed from 1.0.
 eco-manifest: eco-handoff handoff scripts/manifest.py
 	python3 scripts/manifest.py --dir $(ECO_HANDOFF) --out $(ECO_MANIFEST) --run "$(ECO_RUN)" \
 	    --previous $(MANIFEST) --previous-name "1.0" --previous-lef $(HANDOFF_DIR)/zaratite.lef
 
-# The tables of the documents describe the views handed over, now those of
-# release 1.1, from its sign-off run.
+# The tables of the documents on the 1.1 layout, from its sign-off run. The
+# tables on the standard grade's views and clock insertion come from release
+# 1.1.1.
 eco-tables: eco-manifest
 	python3 eco/check_eco_cells.py --def $(ECO_DIR)/final.def --groups $(ECO_SPARE_GROUPS) \
 	    --table doc/generated/spare_groups.rst --run "$(ECO_RUN)"
-	$(MAKE) check_views VIEWS_DIR=$(ECO_HANDOFF) VIEWS_WORK=$(ECO_CHECKS)/check_views VIEWS_RUN="$(ECO_RUN)"
 	$(MAKE) integration-tables INTEGRATION_RUN="$(ECO_RUN)" INTEGRATION_FLOW_DIR=$(ECO_DIR) \
 	    INTEGRATION_REPORT=$(ECO_SIGNOFF)/report.json INTEGRATION_DIR=$(ECO_CHECKS)/integration \
-	    INTEGRATION_SPARES='spare_*'
+	    INTEGRATION_SPARES='spare_*' INTEGRATION_TABLES=pin_table,supply_pins,scan_chains,power_rails
 	$(MAKE) worst-paths WORST_PATHS_RUN="$(ECO_RUN)" WORST_PATHS_FLOW=$(ECO_DIR) \
 	    WORST_PATHS_SIGNOFF=$(ECO_SIGNOFF) WORST_PATHS_DIR=$(ECO_CHECKS)/worst_paths
 

@@ -32,9 +32,12 @@ endef
 
 # The tables read the routed views and the sign-off report as they stand.
 # They rebuild neither, because the report comes only from a full sign-off.
+# INTEGRATION_TABLES, a comma-separated list, writes only those tables.
+INTEGRATION_TABLES ?=
+
 integration-tables: $(INTEGRATION_SCRIPTS)
 	@mkdir -p $(INTEGRATION_DIR)
-	$(call integration_tables,$(INTEGRATION_FLOW_DIR)/final.def,$(INTEGRATION_FLOW_DIR)/final.v,$(INTEGRATION_DOC_DIR))
+	$(call integration_tables,$(INTEGRATION_FLOW_DIR)/final.def,$(INTEGRATION_FLOW_DIR)/final.v,$(INTEGRATION_DOC_DIR),$(INTEGRATION_TABLES))
 
 # ----------------------------------------------------------------------------
 # Bad inputs

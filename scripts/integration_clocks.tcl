@@ -11,7 +11,9 @@ set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) :
 
 set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+set cell_liberty_dir $kit/sg13g2_stdcell/lib
+if {[info exists ::env(CELL_LIBERTY_DIR)] && $::env(CELL_LIBERTY_DIR) ne ""} { set cell_liberty_dir $::env(CELL_LIBERTY_DIR) }
+read_liberty $cell_liberty_dir/sg13g2_stdcell_$suffix.lib
 foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${master}_[string map {m40C m55C} $suffix].lib
 }

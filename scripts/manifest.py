@@ -57,6 +57,13 @@ def without_antenna(path):
     return re.sub(r"\n\s*ANTENNA\w+[^;]*;", "", text)
 
 
+def without_references(path):
+    """The constraints with the register that each port budget counts from
+    taken out."""
+    with open(path) as handle:
+        return re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin", handle.read())
+
+
 def main():
     parser = argparse.ArgumentParser(description="manifest of the hand-off views")
     parser.add_argument("--dir", required=True, help="hand-off folder")
@@ -65,6 +72,7 @@ def main():
     parser.add_argument("--previous", help="manifest of the earlier release, for a column of changes")
     parser.add_argument("--previous-name", default="the earlier release")
     parser.add_argument("--previous-lef", help="abstract of the earlier release")
+    parser.add_argument("--previous-sdc-dir", help="folder of the earlier release's constraints by mode")
     arguments = parser.parse_args()
 
     # The folder must hold the views and nothing else.
@@ -103,6 +111,12 @@ def main():
                     change = "antenna figures"
                 else:
                     change = "pins or outline"
+            if change == "changed" and name.endswith(".sdc") and arguments.previous_sdc_dir:
+                earlier_sdc = os.path.join(arguments.previous_sdc_dir, name)
+                if checksum(earlier_sdc) != earlier[name]:
+                    raise SystemExit("manifest: %s is not the file that %s lists" % (earlier_sdc, arguments.previous))
+                if without_references(path) == without_references(earlier_sdc):
+                    change = "reference registers"
             row.insert(3, change)
         rows.append(row)
     header = ["View", "File", "Bytes", "SHA-256"]
