@@ -237,10 +237,11 @@ link_design zaratite_wrapper
 # With VIEWS_REFERENCE, the budgets count from the register that the
 # constraints take as the mean clock arrival, as on the layout. The folder
 # holds the view agreement's timing of the layout at each corner, whose
-# header gives that register's early and late arrival. Every -max port delay
-# moves by the late arrival and every -min delay by the early one, the timer's
-# own rule for a reference pin, and the block's clock pin gets the model's
-# clock tree paths back as latency, so that it sits at the chip's clock edge.
+# header gives that register's early and late arrival. Every port delay that
+# the constraints give from at_mean_arrival moves, a -max delay by the late
+# arrival and a -min delay by the early one, the timer's own rule for a
+# reference pin. The block's clock pin gets the model's clock tree paths back
+# as latency, so that it sits at the chip's clock edge.
 set reference {}
 if {[info exists ::env(VIEWS_REFERENCE)] && $::env(VIEWS_REFERENCE) ne ""} {
     set reference_file $::env(VIEWS_REFERENCE)/flat_$corner.tsv
@@ -273,7 +274,17 @@ if {[info exists ::env(VIEWS_REFERENCE)] && $::env(VIEWS_REFERENCE) ne ""} {
         exit 1
     }
 
+    # Only the delays that the constraints give from at_mean_arrival count
+    # from the reference register. Its result is marked here, once the
+    # constraints have sourced it, so that the resets' plain clock delays
+    # stay where they are.
     proc shifted_delay {command sign arguments} {
+        set marked [lsearch -exact $arguments -from_mean_arrival]
+        if {$marked < 0} {
+            $command {*}$arguments
+            return
+        }
+        set arguments [lreplace $arguments $marked $marked]
         set clock ""
         set sides {}
         set words {}
@@ -296,8 +307,20 @@ if {[info exists ::env(VIEWS_REFERENCE)] && $::env(VIEWS_REFERENCE) ne ""} {
             set arrival [lindex [dict get $::reference $clock] [expr {$side eq "min" ? 0 : 1}]]
             set moved [expr {[lindex $words $position] + $sign * $arrival}]
             $command {*}[lreplace $words $position $position $moved] -$side
+            dict incr ::moved_delays $clock
         }
     }
+    proc marking_source {args} {
+        set result [uplevel 1 [list ::plain_source {*}$args]]
+        if {[info commands ::at_mean_arrival] ne "" && [info commands ::unmarked_at_mean_arrival] eq ""} {
+            rename ::at_mean_arrival ::unmarked_at_mean_arrival
+            proc ::at_mean_arrival {clock} { concat [::unmarked_at_mean_arrival $clock] -from_mean_arrival }
+        }
+        return $result
+    }
+    set moved_delays {}
+    rename ::source ::plain_source
+    rename ::marking_source ::source
     rename ::set_input_delay ::functional_input_delay
     rename ::set_output_delay ::functional_output_delay
     proc ::set_input_delay {args} { shifted_delay ::functional_input_delay 1 $args }
@@ -307,6 +330,13 @@ if {[info exists ::env(VIEWS_REFERENCE)] && $::env(VIEWS_REFERENCE) ne ""} {
     rename ::set_output_delay {}
     rename ::functional_input_delay ::set_input_delay
     rename ::functional_output_delay ::set_output_delay
+    rename ::source {}
+    rename ::plain_source ::source
+    foreach clock {clk aclk} {
+        if {![dict exists $moved_delays $clock]} {
+            finding reference "no port delay of $clock counts from at_mean_arrival in $::env(VIEWS_SDC)"
+        }
+    }
 } else {
     source $::env(VIEWS_SDC)
 }

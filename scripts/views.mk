@@ -31,12 +31,12 @@ MANIFEST    ?= doc/generated/manifest.rst
 # Read-back of the abstract and the Liberty views
 # ----------------------------------------------------------------------------
 
-# $(call views_run,CORNER,LEF,LIBERTY,NAME[,REFERENCE]): exit status, report
-# and figures in VIEWS_WORK/NAME
+# $(call views_run,CORNER,LEF,LIBERTY,NAME[,REFERENCE[,SDC]]): exit status,
+# report and figures in VIEWS_WORK/NAME
 define views_run
 	@mkdir -p $(VIEWS_WORK)/$(4)
 	@rm -f $(VIEWS_WORK)/$(4)/*_$(1).*
-	@VIEWS_CORNER=$(1) VIEWS_LEF=$(2) VIEWS_LIB=$(3) VIEWS_WORK=$(VIEWS_WORK)/$(4) VIEWS_SDC=$(VIEWS_SDC) \
+	@VIEWS_CORNER=$(1) VIEWS_LEF=$(2) VIEWS_LIB=$(3) VIEWS_WORK=$(VIEWS_WORK)/$(4) VIEWS_SDC=$(or $(6),$(VIEWS_SDC)) \
 	    CELL_LIBERTY_DIR=$(VIEWS_CELL_LIBERTY) VIEWS_REFERENCE=$(or $(5),$(VIEWS_REFERENCE)) $(PNR) scripts/check_views.tcl > $(VIEWS_WORK)/$(4)/check_$(1).log 2>&1; \
 	echo $$? > $(VIEWS_WORK)/$(4)/check_$(1).status; \
 	cat $(VIEWS_WORK)/$(4)/check_$(1).rpt 2> /dev/null || tail -20 $(VIEWS_WORK)/$(4)/check_$(1).log
@@ -84,6 +84,12 @@ ifneq ($(VIEWS_REFERENCE),)
 	@test "$$(cat $(VIEWS_WORK)/no_reference/check_slow.status)" = 1
 	@grep -q "FAIL  no reference arrival of aclk for the slow corner" $(VIEWS_WORK)/no_reference/check_slow.rpt
 	@echo "check_views_bad: the reference without the aclk register was refused"
+	@sed 's/\[at_mean_arrival \([^]]*\)\]/[list -clock \1]/g' $(VIEWS_SDC) > $(VIEWS_WORK)/bad/plain_clock.sdc
+	@! grep -q at_mean_arrival $(VIEWS_WORK)/bad/plain_clock.sdc
+	$(call views_run,slow,$(VIEWS_DIR)/zaratite.lef,$(VIEWS_DIR)/zaratite_slow.lib,plain_clock,,$(VIEWS_WORK)/bad/plain_clock.sdc)
+	@test "$$(cat $(VIEWS_WORK)/plain_clock/check_slow.status)" = 1
+	@grep -q "FAIL  no port delay of clk counts from at_mean_arrival" $(VIEWS_WORK)/plain_clock/check_slow.rpt
+	@echo "check_views_bad: constraints whose budgets count from the clock edge alone were refused"
 endif
 
 # ----------------------------------------------------------------------------
