@@ -304,8 +304,10 @@ against the requirements, and their answers are listed below.
        early loads; sign-off reads the flow platform's revision 0.1.3. The
        table is now timed in OpenROAD on the DEF that sign-off reads, with
        the platform's Liberty, and checked against sign-off's slacks
-       (``runs/paths_agreement.rst``). The flow's own timing and the
-       hand-off Liberty models still read revision 0.1.4 (open).
+       (``runs/paths_agreement.rst``). The standard grade's layout flow
+       still reads revision 0.1.4 (open). Its hand-off Liberty models read
+       0.1.3 from release 1.1.1 on, and the faster grade reads 0.1.3
+       throughout (R7).
      - ``make worst-paths`` stops when a path differs from sign-off by more
        than 10 ps, with its bad inputs (``make worst-paths_agreement_bad``);
        section 5 of ``runs/worst_paths.rst``
@@ -376,7 +378,7 @@ below.
        (0.1.3). The flow's timing was 0.38 ns pessimistic on the accumulate
        path, 5% of the faster period, so its repair worked against a false
        margin, and the views that the chip team times with disagreed with
-       sign-off by an amount that nobody had measured. Measuring it showed a
+       sign-off by an amount that was not measured. Measuring it showed a
        second cause: the platform's wire settings leave every via 0.002 ohm
        in the database, so the flow's extraction had a quarter of sign-off's
        resistance and its clock tree came out up to 0.1 ns early in the views.
@@ -386,8 +388,11 @@ below.
        resistances, as sign-off does (specification, section 16.3).
        ``make view-agreement`` compares every port's slack through the views
        with sign-off's timing of the same layout. The standard grade's
-       released views keep their stated pessimism.
+       views are written again from its unchanged layout in the same way,
+       as release 1.1.1 (specification, section 17).
      - ``make fast-final-checks`` (views within 41 ps of sign-off, at most
-       22 ps optimistic) and ``make fast-checks_bad``; runs 17 and 18
-     - passed for the faster grade; the standard grade's views are measured
-       and listed as open
+       22 ps optimistic) and ``make fast-checks_bad``, runs 17 and 18;
+       ``make eco-final-checks`` (views within 24 ps, at most 15 ps
+       optimistic) and ``make eco-views-checks_bad``, on which release
+       1.1's views fail, runs 19 and 20
+     - passed for both grades

@@ -259,12 +259,18 @@ reached only through the data path.
 8 Hand-off views
 ================
 
-The views handed over are those of release 1.1, built by ``make eco-layout``
-(and by ``make``) from a clean checkout of the project, into
-``build/eco/handoff/``. Release 1.0's views are still built by ``make
-handoff`` into ``build/flow/handoff/``, and ``make manifest-check`` holds them
-to the 1.0 manifest. The 1.1 views are written by the same scripts as the 1.0
-views, from the database of the ECO.
+The standard grade's views handed over are those of release 1.1.1, built by
+``make eco-views`` (and by ``make``) from a clean checkout of the project,
+into ``build/eco_views/handoff/``. Release 1.1.1 is the layout of release 1.1,
+unchanged: its GDS, abstract LEF and netlist are the 1.1 files byte for byte.
+Its Liberty views and SPEF were written again from the 1.1 database with the
+cell Liberty that sign-off times with and the technology LEF's via
+resistances, as the faster grade's are (section 11). The Liberty views and
+SPEF of release 1.1 are withdrawn from use, and so are its constraints by
+mode, whose port budgets count from other reference registers. Release 1.1's
+views are still built by ``make eco-layout`` into ``build/eco/handoff/`` and
+release 1.0's by ``make handoff`` into ``build/flow/handoff/``, and ``make
+manifest-check`` holds the views of every release to its manifest.
 Each Liberty view is written in a session with only its own corner loaded,
 from constraints without the driving cells of the ports. The netlist has the
 scan chains stitched, and the SPEF and Liberty views cover both corners.
@@ -279,14 +285,19 @@ diode beside its port buffer, so the chip's router can take each input wire
 up to the antenna limit. The views are read back by ``make check_views`` as
 the chip will read them (section 5).
 
-.. include:: generated/manifest_1_1.rst
+.. include:: generated/manifest_1_1_1.rst
 
-The abstract LEF of release 1.1 is the same file as that of release 1.0, so
-the chip's floorplan and routing above the block need no change. The Liberty
-views and SPEF differ because the read logic of the configuration registers
-changed, and the constraints differ only in the registers that the port
-budgets of ``at_mean_arrival`` count from. The manifest of release 1.0 is kept
-in ``doc/generated/manifest.rst``.
+The abstract LEF of releases 1.1 and 1.1.1 is the same file as that of
+release 1.0, so the chip's floorplan and routing above the block need no
+change. Against release 1.0, the Liberty views and SPEF differ because the
+read logic of the configuration registers changed and, from release 1.1.1,
+because of the cell Liberty and extraction above. The constraints differ only
+in the registers that the port budgets of ``at_mean_arrival`` count from. In
+release 1.1.1 these are ``u_fitter.lanes[3].lane_unit.product_carry[14]``
+for ``clk`` and ``u_axi_slave.rdata[14]`` for ``aclk``, in place of 1.1's
+``silicon_coordinate[30]`` of the same lane and ``rdata[10]``. The manifests
+of releases 1.0 and 1.1 are kept in ``doc/generated/manifest.rst`` and
+``doc/generated/manifest_1_1.rst``.
 
 
 9 Checks left to the chip
@@ -349,7 +360,7 @@ sign-off keeps ``clock_tree`` only with that flip-flop under ``except``.
 =========
 
 The block comes in two grades of the same function: the standard grade at a
-core clock of 8.317 ns (releases 1.0 and 1.1) and the faster grade at
+core clock of 8.317 ns (releases 1.0, 1.1 and 1.1.1) and the faster grade at
 7.561 ns (release 1.2, specification section 16). The faster grade is a new
 layout of the release 1.1 RTL, not a change of the 1.1 layout. Both have the
 same outline, 2266.11 x 1510.74 um, and the same pins in the same places, on
@@ -381,22 +392,24 @@ netlists, parasitics and Liberty views describe different layouts.
 =============================  ===================================  ==========================================
 Grade                          Built by, into                       Manifest
 =============================  ===================================  ==========================================
-Standard, release 1.1          ``make eco-layout``,                 ``doc/generated/manifest_1_1.rst``
-                               ``build/eco/handoff/``
+Standard, release 1.1.1        ``make eco-views``,                  ``doc/generated/manifest_1_1_1.rst``
+                               ``build/eco_views/handoff/``
 Faster, release 1.2            ``make fast-layout``,                ``doc/generated/manifest_fast.rst``
                                ``build/fast/handoff/``
 =============================  ===================================  ==========================================
 
 The faster grade's constraints are ``zaratite_func.sdc`` and
 ``zaratite_shift.sdc`` in its own view folder, from
-``constraints/zaratite_fast_func.sdc`` and the common shift constraints. Its
-Liberty views are written with the cell Liberty that sign-off times with
-(flow platform copy, revision 0.1.3) and from parasitics extracted with the
-technology LEF's via resistances, as sign-off extracts them. The standard
-grade's views keep the kit's revision 0.1.4 and the flow platform's via
-values, and disagree with sign-off by the amounts of section 11.1. The faster
-grade's spare groups and revision ties follow section 10, with 59 groups
-listed in ``doc/generated/spare_groups_fast.rst``.
+``constraints/zaratite_fast_func.sdc`` and the common shift constraints. The
+Liberty views of both grades are written with the cell Liberty that sign-off
+times with (flow platform copy, revision 0.1.3), from parasitics that the
+layout tool extracted with the kit's extraction rules and the technology
+LEF's via resistances (2.2 to 22 ohm a cut), as sign-off extracts them.
+Release 1.1's views, written with the kit's revision 0.1.4 and the flow
+platform's via values of 0.002 ohm, disagreed with sign-off by the amounts of
+section 11.1 and are withdrawn. The faster grade's spare groups and revision
+ties follow section 10, with 59 groups listed in
+``doc/generated/spare_groups_fast.rst``.
 
 .. include:: generated/manifest_fast.rst
 
@@ -405,14 +418,29 @@ listed in ``doc/generated/spare_groups_fast.rst``.
 
 The port slacks that the chip will time through each grade's Liberty views
 are compared below with sign-off's timing of the same layout, port by port.
-The faster grade's views must not be more than 50 ps optimistic at any port,
-the hold margin that the block leaves the chip at each corner, and ``make
-fast-final-checks`` holds them to it. The standard grade's are measured only,
-and the chip should allow for them as they stand.
+No view may be more than 50 ps optimistic at any port, the hold margin that
+the block leaves the chip at each corner. ``make eco-final-checks`` holds
+the standard grade's views of release 1.1.1 to it, and ``make
+fast-final-checks`` the faster grade's.
+
+.. include:: generated/view_agreement_1_1_1.rst
 
 .. include:: generated/view_agreement_fast.rst
 
+The withdrawn views of release 1.1 are measured the same way below. They
+fail the bound on 50 port and corner pairs, which makes them the bad input of
+the standard grade's check (``make eco-views-checks_bad``).
+
 .. include:: generated/view_agreement_1_1.rst
+
+The SPEF of release 1.1.1 is compared below with sign-off's extraction of
+the same layout. The resistances agree, and the capacitance of the hand-off
+SPEF is the higher. Most of the difference lies on short nets, such as a via
+stack between two abutted buffers, which the layout tool's extraction gives
+about twice sign-off's 0.13 fF. The Liberty views, which were written from
+this SPEF, still agree with sign-off as above.
+
+.. include:: generated/spef_agreement_1_1_1.rst
 
 The faster grade's Liberty read-back by port group follows.
 

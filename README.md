@@ -17,17 +17,21 @@ grade at 8.317 ns, adds the IDENTITY register at 0x001C and 66 groups of
 spare cells, each with a flip-flop, to release 1.0, as a functional ECO on
 the routed 1.0 layout. Release 1.2 is the faster grade at 7.561 ns (132.26
 MHz, 10% faster): a new layout of the 1.1 RTL, with the same outline and
-pins, so that the chip can place either grade in the same slot. Releases 1.0
+pins, so that the chip can place either grade in the same slot. Release 1.1.1
+is the 1.1 layout, unchanged, with its Liberty views and SPEF written again
+with the cell Liberty and via resistances that sign-off times with; its views
+replace those of 1.1 for the standard grade. Releases 1.0
 and 1.1 passed the full sign-off run with its release bars from a clean
 checkout (SIGNOFF PASS, run 11 in [runs/](runs/runs.rst)), release 1.1 with
 sign-off's `frozen` check against the 1.0 layout. Release 1.2 passed the
 full sign-off run with its release bars from a clean checkout of commit
 84a2aa9 (run 18), with the `frozen` check against the 1.1 layout's pins and
 outline, in the same run as releases 1.0 and 1.1 (SIGNOFF PASS at all three
-levels). Nothing stands open in `tb/pending`. The standard grade's figures below are
-from run 11 (commit 3d17b24) and the faster grade's from run 17 (commit
-da46174), which the release run 18 at commit 84a2aa9 reproduced byte for
-byte in its layouts, unless a row says otherwise.
+levels). Release 1.1.1's views were written and measured in run 19 (commit
+164e99f). Nothing stands open in `tb/pending`. The standard grade's figures
+below are from run 11 (commit 3d17b24) and the faster grade's from run 17
+(commit da46174), which the release run 18 at commit 84a2aa9 and run 19
+reproduced byte for byte in their layouts, unless a row says otherwise.
 
 ## Targets and results
 
@@ -48,6 +52,7 @@ byte in its layouts, unless a row says otherwise.
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | signals Metal2 to Metal5, TopMetal2 free |
 | DRC, LVS | clean | 0 markers (main rules), LVS pass | 0 markers (main rules), LVS pass |
 | power | | 18.11 mW on the workload (clock 5.69 mW) | 19.98 mW on the workload (clock 6.31 mW) |
+| hand-off views | Liberty at both corners, agreeing with sign-off | release 1.1.1: within 24 ps of sign-off's port slacks, at most 15 ps optimistic (run 19) | within 41 ps, at most 22 ps optimistic (run 17) |
 
 Both grades take their figures from sign-off, except fit latency, fanout,
 gating and scan, which the own final checks give (`make eco-final-checks`,
@@ -72,6 +77,7 @@ Each release is named by its commit. The repository keeps no tags.
 |---|---|---|---|---|
 | 1.0 | 63626e0 | run 07: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with 30 checks ([record](runs/07_release.rst)) | first release | `make handoff` into `build/flow/handoff/`; [manifest](doc/generated/manifest.rst), which `make manifest-check` still holds them to |
 | 1.1 | 3d17b24 | run 11: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with 31 checks, `frozen` passing ([record](runs/11_release.rst)) | IDENTITY register at 0x001C (0x5A530011), revision bits from tie-cell pairs, 66 spare-cell groups with a flip-flop each | `make eco-layout` into `build/eco/handoff/`; [manifest](doc/generated/manifest_1_1.rst) with the views that changed from 1.0 |
+| 1.1.1 | see run 20 | run 19: the 1.1 layout's views written again and measured, `zaratite_eco` SIGNOFF PASS on the unchanged layout ([record](runs/19_standard_views.rst)); run 20: the release run | the standard grade's Liberty views and SPEF at both corners, and its SDC by mode, whose reference registers moved; layout unchanged (GDS, abstract LEF and netlist byte for byte 1.1's) | `make eco-views` into `build/eco_views/handoff/`; [manifest](doc/generated/manifest_1_1_1.rst) against 1.1 |
 | 1.2 | 84a2aa9 | run 18: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS for `zaratite`, `zaratite_eco` and `zaratite_fast`, `frozen` passing for 1.1 and 1.2, the record compared ([record](runs/18_release.rst)); figures of run 17, reproduced | the faster grade at 7.561 ns: a new layout of the 1.1 RTL with the 1.1 pins and outline, placed reset and scan enable trees, the cell Liberty and via resistances that sign-off times with, 59 spare groups | `make fast-layout` into `build/fast/handoff/` (GDS, abstract LEF, Liberty at both corners, netlist, SPEF, SDC by mode); [manifest](doc/generated/manifest_fast.rst) against 1.1 |
 
 Release 1.1 against release 1.0, both from run 11:
@@ -109,6 +115,21 @@ Release 1.2 against release 1.1 (runs 16 and 11):
 | via resistance in the flow's extraction | 0.002 ohm (platform settings) | 20 ohm (technology LEF), as sign-off |
 | views against sign-off's port slacks | -0.141 to +0.066 ns ([table](doc/generated/view_agreement_1_1.rst)) | -0.041 to +0.022 ns ([table](doc/generated/view_agreement_fast.rst)) |
 
+Release 1.1.1 against release 1.1 (runs 19 and 11), each set of views
+measured against sign-off's timing and extraction of the same 1.1 layout in
+run 19:
+
+| figure | 1.1 | 1.1.1 |
+|---|---|---|
+| GDS, abstract LEF, netlist | | the same files, byte for byte |
+| cell Liberty of the views | kit, revision 0.1.4 | flow platform, revision 0.1.3, as sign-off |
+| via resistance in the views' extraction | 0.002 ohm (platform settings) | 2.2 to 22 ohm a cut (technology LEF), as sign-off |
+| views against sign-off's port slacks | -0.141 to +0.066 ns, 50 of 650 pairs over 50 ps optimistic ([table](doc/generated/view_agreement_1_1.rst)) | -0.024 to +0.015 ns, none over ([table](doc/generated/view_agreement_1_1_1.rst)) |
+| SPEF resistance against sign-off's, clock / port nets | -75.7% / -83.5% | -0.2% / -0.2% ([table](doc/generated/spef_agreement_1_1_1.rst)) |
+| SPEF capacitance against sign-off's, clock / port nets | +5.4% / +10.1% | +5.4% / +10.1% |
+| mean `clk` arrival at the registers, slow corner | 1.520 ns | 1.586 ns |
+| reference registers of the port budgets | `clk`: `lanes[3]` `silicon_coordinate[30]`, `aclk`: `rdata[10]` | `clk`: `lanes[3]` `product_carry[14]`, `aclk`: `rdata[14]` |
+
 Release 1.1's layout timed at 7.561 ns failed only the core reset's recovery,
 by 0.078 ns, through a 30-cell chain of repair buffers (run 13). The plan
 that followed and the fixes, each at its cause, are in the specification,
@@ -138,10 +159,13 @@ the faster grade with the 1.1 pins, its spare cells and its own final
 checks, and the worst-path tables, which agree with sign-off within 10 ps on
 every compared path that starts where sign-off's does
 ([runs/paths_agreement.rst](runs/paths_agreement.rst)). Finding R7 of the
-[review](doc/design_review.rst) is closed for the faster grade: its flow,
-repair and views read sign-off's cell Liberty and extract with sign-off's
-via resistances, and its views' port slacks are measured against sign-off's
-(within 41 ps, at most 22 ps optimistic).
+[review](doc/design_review.rst) is closed for both grades: the faster
+grade's flow, repair and views and the standard grade's views of release
+1.1.1 read sign-off's cell Liberty and extract with sign-off's via
+resistances, and the final checks hold their port slacks to sign-off's
+(within 41 ps and 24 ps, at most 22 ps and 15 ps optimistic, against a bound
+of 50 ps). The read-back of the views of releases 1.1.1 and 1.2 counts the
+port budgets from the constraints' reference registers.
 
 Open, with the reason. No check fails, so `tb/pending` is empty; the items
 below are limits of what was run and weaknesses that no check fails on.
@@ -155,20 +179,23 @@ below are limits of what was run and weaknesses that no check fails on.
 - 1,477 registers stay on the free clocks in both grades: pipeline registers
   that load on every cycle, synchronizers and groups of fewer than four bits
   (listed in the specification, section 8.2).
-- The standard grade's flow and hand-off Liberty views read the kit's cell
-  Liberty and extract with the platform settings' via resistance of 0.002
-  ohm, where sign-off reads the flow platform's Liberty and the technology
-  LEF's 20 ohm a via. Its released views are therefore off sign-off's port
-  slacks by -0.141 to +0.066 ns ([measured](doc/generated/view_agreement_1_1.rst)).
-  They are kept as released; the faster grade has neither cause.
+- The standard grade's layout flow reads the kit's cell Liberty and extracts
+  with the platform settings' via resistance of 0.002 ohm, as its layout was
+  built and signed off. Only its views were written again, in release 1.1.1.
+- The hand-off SPEF of both grades comes from the layout tool's extraction,
+  whose capacitance on the clock and port nets is 5.4% and 10.1% above
+  sign-off's extraction of the same layout, most of it on short nets
+  (release 1.1.1, [table](doc/generated/spef_agreement_1_1_1.rst)). The
+  cause inside the tool was not found. The Liberty views written from it
+  agree with sign-off as above.
 - Five (release 1.1) and four (release 1.2) of 22,751 compare points of the
   RTL check rest on random cycles, not on a proof.
-- The read-back of the Liberty views counts the port budgets from the block's
-  latest clock-tree path, while the interface counts them from the mean
-  arrival at the registers, about 0.10 ns earlier at the slow corner. The
-  read-back is therefore up to 0.10 ns optimistic for output setup and input
-  hold, and as much pessimistic for input setup and output hold. The view
-  agreement tables count both sides from the same reference.
+- The read-back of release 1.0's views still counts the port budgets from
+  the block's latest clock-tree path, while the interface counts them from
+  the mean arrival at the registers, about 0.10 ns earlier at the slow
+  corner. The read-back of releases 1.1.1 and 1.2 takes the reference
+  registers from the view agreement's timing of the layout, so it runs only
+  after a full sign-off.
 - The worst-path table of release 1.1 bounds two group rows only, whose
   endpoints sign-off reaches worst from another startpoint
   (runs/paths_agreement.rst, section 4); the faster grade's has one such row.
@@ -196,9 +223,10 @@ below are limits of what was run and weaknesses that no check fails on.
 - The faster grade's last global route needed three steps of its layer-cut
   easing to end without overflow (run 17), so its routing at the store
   corners has little margin.
-- The faster grade's views may be up to 50 ps optimistic before its check
+- The views of either grade may be up to 50 ps optimistic before their check
   fails, a bound chosen after a first bound of 10 ps failed on 159 of 650
-  port and corner pairs; they measured at most 22 ps (run 17).
+  port and corner pairs of the faster grade; they measured at most 22 ps
+  (run 17) and 15 ps (release 1.1.1, run 19).
 - The reset X check is a zero-delay simulation of its own short testbench,
   so it does not run at either grade's period; the sign-off bench runs on the
   netlists at each grade's period.
@@ -219,7 +247,9 @@ three levels, the layout flow through detailed placement of both grades with
 the floorplan, fanout, flow, latency and clock gating checks, the sign-off
 command's early check on each placed grade, and the equivalence of each
 stitched netlist with its RTL. The faster grade's placement takes its pins
-from release 1.1's abstract, so CI builds releases 1.0 and 1.1 on the way.
+from release 1.1's abstract, so CI builds releases 1.0 and 1.1 on the way;
+it then writes release 1.1.1's views, holds them and the layout views to
+their manifest and to 1.1's files, and runs the SPEF comparison's own cases.
 A clean checkout of 84a2aa9 with an empty HOME passed all 16 steps in 23
 minutes, beside the release run, and an earlier one alone in 19.
 
@@ -227,16 +257,19 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | rebuilds every result from committed files: release 1.0 to GDS and its views, the ECO of release 1.1 and its views, and the faster grade and its views |
-| `make signoff` | builds all three, runs the full sign-off command on each (`signoff/zaratite.toml`, `signoff/zaratite_eco.toml`, `signoff/zaratite_fast.toml`), the own checks on each final database and the bad inputs of the own checks, and writes the generated tables of the documents again from releases 1.1 and 1.2 (`SIGNOFF_FLAGS=--release` for a release) |
+| `make` | rebuilds every result from committed files: release 1.0 to GDS and its views, the ECO of release 1.1 and its views, the views of release 1.1.1, and the faster grade and its views |
+| `make signoff` | builds all of them, runs the full sign-off command on each layout (`signoff/zaratite.toml`, `signoff/zaratite_eco.toml`, `signoff/zaratite_fast.toml`), the own checks on each final database and set of views and the bad inputs of the own checks, and writes the generated tables of the documents again from releases 1.1, 1.1.1 and 1.2 (`SIGNOFF_FLAGS=--release` for a release) |
 | `make fast-layout` | the faster grade (release 1.2) to GDS and its views in `build/fast/handoff/` |
 | `make fast-final-checks`, `make fast-checks_bad` | the faster grade's own checks: fanout, latency, floorplan and scan, reset, scan shift, gating, view read-back, ties and spares, pins against 1.1, worst paths against sign-off and views against sign-off; and their bad inputs |
 | `make fast-manifest`, `make fast-tables` | the faster grade's manifest against 1.1, and its generated tables |
 | `make fast-baseline` | release 1.1's layout timed at 7.561 ns (run 13) |
 | `make layout`, `make handoff` | release 1.0 to GDS and its views in `build/flow/handoff/` |
 | `make eco-layout` | the ECO of release 1.1 on the 1.0 database, to GDS and its views in `build/eco/handoff/` |
+| `make eco-views` | release 1.1.1: the standard grade's views written again from the 1.1 database into `build/eco_views/handoff/` |
+| `make eco-views-checks`, `make eco-views-checks_bad` | release 1.1.1's checks, which `make eco-final-checks` runs: layout views equal to 1.1's, views against sign-off, read-back and SPEF against sign-off's; and their bad inputs (the 1.1 views, the read-back's bad views, a SPEF without a port net) |
+| `make eco-views-manifest`, `make eco-views-tables` | release 1.1.1's manifest against 1.1, and its generated tables |
 | `make final-checks`, `make eco-final-checks` | fanout, latency, floorplan, reset, scan shift, clock gating and view read-back checks on each release's final database |
-| `make manifest-check`, `make eco-manifest` | hold the 1.0 views to their manifest; write the 1.1 manifest with the views that changed |
+| `make manifest-check`, `make eco-manifest` | hold the views of releases 1.0, 1.1, 1.1.1 and 1.2 to their manifests; write the 1.1 manifest with the views that changed |
 | `make revision-trial` | the metal-only revision change on a copy of the 1.1 layout, judged by sign-off's `frozen` check |
 | `make eco-checks_bad`, `make spares_bad` | the bad inputs of the netlist patch, the removed-cell table, the manifest check, the tie and spare check, the revision change, the 1.1 bench and the spare placement |
 | `make bench-all`, `make bench-alt-all` | the twelve bench runs of release 1.0 at WINDOW_DEPTH 16 and 8 |
