@@ -29,6 +29,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 17   da46174   faster, sign-off PASS  +0.621    0        +0.098      0         0      744,802      17_fast_via_resistance.rst
 18   84a2aa9   release 1.2, PASS      +0.621    0        +0.098      0         0      744,802      18_release.rst
 19   164e99f   views 1.1.1, PASS      +0.678    0        +0.126      0         0      739,682      19_standard_views.rst
+20   1b9c0ae   release 1.1.1, PASS    +0.678    0        +0.126      0         0      739,682      20_release.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -58,4 +59,5 @@ views within 41 ps of sign-off.
 Run 18 is the release run from a clean checkout, with all three levels.
 Run 19 wrote the standard grade's views again from the unchanged 1.1 layout,
 as release 1.1.1, and measured them within 24 ps of sign-off; its figures
-are those of release 1.1's sign-off on the same layout.
+are those of release 1.1's sign-off on the same layout. Run 20 is the release
+run of release 1.1.1 from a clean checkout, with all three levels.

@@ -28,10 +28,13 @@ full sign-off run with its release bars from a clean checkout of commit
 84a2aa9 (run 18), with the `frozen` check against the 1.1 layout's pins and
 outline, in the same run as releases 1.0 and 1.1 (SIGNOFF PASS at all three
 levels). Release 1.1.1's views were written and measured in run 19 (commit
-164e99f). Nothing stands open in `tb/pending`. The standard grade's figures
+164e99f), and release 1.1.1 passed the same release run from a clean
+checkout of commit 1b9c0ae (run 20, SIGNOFF PASS at all three levels).
+Nothing stands open in `tb/pending`. The standard grade's figures
 below are from run 11 (commit 3d17b24) and the faster grade's from run 17
-(commit da46174), which the release run 18 at commit 84a2aa9 and run 19
-reproduced byte for byte in their layouts, unless a row says otherwise.
+(commit da46174), which the release runs 18 (commit 84a2aa9) and 20 (commit
+1b9c0ae) reproduced byte for byte in their layouts, unless a row says
+otherwise.
 
 ## Targets and results
 
@@ -77,7 +80,7 @@ Each release is named by its commit. The repository keeps no tags.
 |---|---|---|---|---|
 | 1.0 | 63626e0 | run 07: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with 30 checks ([record](runs/07_release.rst)) | first release | `make handoff` into `build/flow/handoff/`; [manifest](doc/generated/manifest.rst), which `make manifest-check` still holds them to |
 | 1.1 | 3d17b24 | run 11: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with 31 checks, `frozen` passing ([record](runs/11_release.rst)) | IDENTITY register at 0x001C (0x5A530011), revision bits from tie-cell pairs, 66 spare-cell groups with a flip-flop each | `make eco-layout` into `build/eco/handoff/`; [manifest](doc/generated/manifest_1_1.rst) with the views that changed from 1.0 |
-| 1.1.1 | see run 20 | run 19: the 1.1 layout's views written again and measured, `zaratite_eco` SIGNOFF PASS on the unchanged layout ([record](runs/19_standard_views.rst)); run 20: the release run | the standard grade's Liberty views and SPEF at both corners, and its SDC by mode, whose reference registers moved; layout unchanged (GDS, abstract LEF and netlist byte for byte 1.1's) | `make eco-views` into `build/eco_views/handoff/`; [manifest](doc/generated/manifest_1_1_1.rst) against 1.1 |
+| 1.1.1 | 1b9c0ae | run 20: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS for `zaratite`, `zaratite_eco` and `zaratite_fast`, every own check and bad input as expected ([record](runs/20_release.rst)); views written and measured in run 19 ([record](runs/19_standard_views.rst)) | the standard grade's Liberty views and SPEF at both corners, and its SDC by mode, whose reference registers moved; layout unchanged (GDS, abstract LEF and netlist byte for byte 1.1's) | `make eco-views` into `build/eco_views/handoff/`; [manifest](doc/generated/manifest_1_1_1.rst) against 1.1 |
 | 1.2 | 84a2aa9 | run 18: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS for `zaratite`, `zaratite_eco` and `zaratite_fast`, `frozen` passing for 1.1 and 1.2, the record compared ([record](runs/18_release.rst)); figures of run 17, reproduced | the faster grade at 7.561 ns: a new layout of the 1.1 RTL with the 1.1 pins and outline, placed reset and scan enable trees, the cell Liberty and via resistances that sign-off times with, 59 spare groups | `make fast-layout` into `build/fast/handoff/` (GDS, abstract LEF, Liberty at both corners, netlist, SPEF, SDC by mode); [manifest](doc/generated/manifest_fast.rst) against 1.1 |
 
 Release 1.1 against release 1.0, both from run 11:
@@ -250,8 +253,8 @@ stitched netlist with its RTL. The faster grade's placement takes its pins
 from release 1.1's abstract, so CI builds releases 1.0 and 1.1 on the way;
 it then writes release 1.1.1's views, holds them and the layout views to
 their manifest and to 1.1's files, and runs the SPEF comparison's own cases.
-A clean checkout of 84a2aa9 with an empty HOME passed all 16 steps in 23
-minutes, beside the release run, and an earlier one alone in 19.
+A clean checkout of 1b9c0ae with an empty HOME passed all 17 steps in 18
+minutes, beside the release run 20.
 
 Other targets:
 
