@@ -23,8 +23,9 @@ EQUIVALENCE_BUDGET   ?= 900
 
 EQUIVALENCE_KIT       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIVALENCE_LIBERTY   = $(EQUIVALENCE_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(foreach master,RM_IHPSG13_2P_512x32 RM_IHPSG13_1P_512x32 RM_IHPSG13_1P_512x64, \
-                          $(EQUIVALENCE_KIT)/sg13g2_sram/lib/$(master)_c2_bm_bist_slow_1p08V_125C.lib)
+                        $(foreach master,$(or $(SRAM_MASTERS),RM_IHPSG13_2P_512x32_c2_bm_bist \
+                          RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist), \
+                          $(EQUIVALENCE_KIT)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 
 # Functional mode only: scan enable and test mode held low, and the scan
 # outputs, which the RTL ties low, taken off both sides.

@@ -19,6 +19,10 @@ set sram_masters {
     RM_IHPSG13_1P_512x32_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
+# A derivative with other memories names its masters in SRAM_MASTERS.
+if {[info exists ::env(SRAM_MASTERS)] && $::env(SRAM_MASTERS) ne ""} {
+    set sram_masters $::env(SRAM_MASTERS)
+}
 
 # The standard cells come first, because the first library sets the units.
 # They are the kit's, unless a grade names another folder in
@@ -80,11 +84,12 @@ set_clock_gating -cells sg13g2_slgcp_1
 # so that every cell carries its unit's path: for the count by unit and for
 # the floorplan, which holds each lane under its slice of a constant bank.
 # The netlist is written flat.
-set_keep_hierarchy {
-    hit_writer buffer_control road_input combination_generator fitter fit_lane chi_square
-    road_warrior track_output axi_slave config_registers
-    sram_2p_512x32 sram_1p_512x32 sram_1p_512x64
-}
+set sram_wrappers [lmap master $sram_masters {
+    string tolower [regsub {^RM_IHPSG13_(\d)P_(\d+x\d+)_.*$} $master {sram_\1p_\2}]
+}]
+set_keep_hierarchy [list \
+    hit_writer buffer_control road_input combination_generator fitter fit_lane chi_square \
+    road_warrior track_output axi_slave config_registers {*}$sram_wrappers]
 
 read_rtl -top zaratite {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
