@@ -85,16 +85,25 @@ PREVIOUS_global_place := $(DATABASE_pdn)
 PREVIOUS_scan_stitch  := $(DATABASE_global_place)
 PREVIOUS_detail_place := $(DATABASE_scan_stitch)
 
+# A derivative with an outline of its own names its floorplan script here.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+SCRIPT_floorplan    := $(FLOORPLAN_SCRIPT)
+SCRIPT_scan_replace := flow/scan_replace.tcl
+SCRIPT_pdn          := flow/pdn.tcl
+SCRIPT_global_place := flow/global_place.tcl
+SCRIPT_scan_stitch  := flow/scan_stitch.tcl
+SCRIPT_detail_place := flow/detail_place.tcl
+
 # Each stage reads the database of the stage before, runs its own script and
 # writes its database, a DEF and a report beside it.
 define layout_stage
-$(STAMPS)/$(1).md5: flow/$(1).tcl $(LAYOUT_INPUTS) $(PREVIOUS_$(1)) FORCE
-	$$(call stamp,flow/$(1).tcl $(LAYOUT_INPUTS) $(PREVIOUS_$(1)),threads=$(NUM_THREADS) fitter=$(FITTER_PREFIX) $(PNR) $(CELL_LIBERTY_DIR))
+$(STAMPS)/$(1).md5: $(SCRIPT_$(1)) $(LAYOUT_INPUTS) $(PREVIOUS_$(1)) FORCE
+	$$(call stamp,$(SCRIPT_$(1)) $(LAYOUT_INPUTS) $(PREVIOUS_$(1)),threads=$(NUM_THREADS) fitter=$(FITTER_PREFIX) $(PNR) $(CELL_LIBERTY_DIR))
 
 $(DATABASE_$(1)): $(STAMPS)/$(1).md5
 	@echo "$(1): $$@"
 	@start=$$$$(date +%s); \
-	$$(PNR) flow/$(1).tcl > $$(basename $$@).log 2>&1 \
+	$$(PNR) $(SCRIPT_$(1)) > $$(basename $$@).log 2>&1 \
 	    || { tail -20 $$(basename $$@).log; exit 1; }; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" > $$(basename $$@).time
 

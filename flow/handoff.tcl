@@ -29,7 +29,7 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
         set cell_liberty_dir $::env(CELL_LIBERTY_DIR)
     }
     read_liberty $cell_liberty_dir/sg13g2_stdcell_$suffix.lib
-    foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    foreach master [expr {[info exists ::env(SRAM_MASTERS)] && $::env(SRAM_MASTERS) ne "" ? $::env(SRAM_MASTERS) : {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}}] {
         read_liberty $kit/sg13g2_sram/lib/${master}_[string map {m40C m55C} $suffix].lib
     }
     read_db   $flow_dir/final.odb

@@ -14,6 +14,10 @@ set sram_masters {
     RM_IHPSG13_1P_512x32_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
+# A derivative with other memories names its masters in SRAM_MASTERS.
+if {[info exists ::env(SRAM_MASTERS)] && $::env(SRAM_MASTERS) ne ""} {
+    set sram_masters $::env(SRAM_MASTERS)
+}
 
 # The cell Liberty is the kit's, unless a grade names another folder in
 # CELL_LIBERTY_DIR: the faster grade reads the copy that sign-off times with.

@@ -16,6 +16,7 @@ SRAM_LEF_DIR = os.path.join(KIT, "sg13g2_sram", "lef")
 
 SRAMS = {
     "RM_IHPSG13_2P_512x32_c2_bm_bist": "hit store",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist": "hit store",
     "RM_IHPSG13_1P_512x32_c2_bm_bist": "road map",
     "RM_IHPSG13_1P_512x64_c2_bm_bist": "constant bank",
 }
@@ -213,6 +214,10 @@ def main():
     parser.add_argument("--override", help="DEF fragment of pins and components laid over the DEF")
     parser.add_argument("--band", type=float, default=3.0, help="allowed points either side of 53 percent")
     parser.add_argument("--spares", help="name pattern of spare flip-flops, which stand in no chain")
+    parser.add_argument("--floorplan", help="floorplan script, if not the one in the flow folder")
+    parser.add_argument("--stores", default="RM_IHPSG13_2P_512x32_c2_bm_bist", help="master of the hit stores")
+    parser.add_argument("--arrangement", choices=("column", "rows"), default="column",
+                        help="hit stores in one column at the west edge, or in two columns of rows facing south")
     arguments = parser.parse_args()
 
     masters = {}
@@ -223,7 +228,8 @@ def main():
     if arguments.override:
         read_override(arguments.override, design)
     units = design["units"]
-    floorplan = settings(os.path.join(arguments.flow, "floorplan.tcl"))
+    floorplan_script = arguments.floorplan or os.path.join(arguments.flow, "floorplan.tcl")
+    floorplan = settings(floorplan_script)
     report = Report()
 
     # Utilization of cells and macros over the core
@@ -254,7 +260,7 @@ def main():
     counts = defaultdict(int)
     for entry in macros.values():
         counts[entry["master"]] += 1
-    expected = {"RM_IHPSG13_2P_512x32_c2_bm_bist": 5, "RM_IHPSG13_1P_512x32_c2_bm_bist": 1,
+    expected = {arguments.stores: 5, "RM_IHPSG13_1P_512x32_c2_bm_bist": 1,
                 "RM_IHPSG13_1P_512x64_c2_bm_bist": 2}
     report.item("macros", dict(counts) == expected and all(e["status"] in ("FIXED", "FIRM", "COVER") for e in macros.values()),
                 ", ".join("%d %s" % (counts[m], SRAMS[m]) for m in expected))
@@ -306,6 +312,25 @@ def main():
         facing_faults.append("constant banks face %s and %s, not each other" % (sides[banks[0]], sides[banks[1]]))
     report.item("macro orientation", not facing_faults,
                 "; ".join(facing_faults) or "every SRAM faces a channel of %.0f um or more" % CHANNEL_MIN)
+
+    # Hit store arrangement: one column at the west edge, or two columns of
+    # rows whose stores all face south
+    stores = sorted((name for name, entry in macros.items() if entry["master"] == arguments.stores),
+                    key=lambda name: (-boxes[name][1], boxes[name][0]))
+    columns = sorted(set(round(boxes[name][0], 2) for name in stores))
+    rows = sorted(set(round(boxes[name][1], 2) for name in stores), reverse=True)
+    arrangement_faults = []
+    if columns[0] > core[0] + 1.0:
+        arrangement_faults.append("no store at the west edge of the core")
+    if arguments.arrangement == "column" and len(columns) != 1:
+        arrangement_faults.append("stores in %d columns" % len(columns))
+    if arguments.arrangement == "rows":
+        if len(columns) != 2 or len(rows) != 3:
+            arrangement_faults.append("stores in %d columns and %d rows, 2 and 3 wanted" % (len(columns), len(rows)))
+        arrangement_faults += ["%s faces %s" % (name, sides[name]) for name in stores if sides[name] != "south"]
+    report.item("store arrangement", not arrangement_faults,
+                "; ".join(arrangement_faults) or "%d stores in %d column%s and %d row%s" % (
+                    len(stores), len(columns), "s" if len(columns) > 1 else "", len(rows), "s" if len(rows) > 1 else ""))
 
     # Pin sides by interface
     wrong_side = []
@@ -413,7 +438,7 @@ def main():
                     ("; " + "; ".join(chain_faults)) if chain_faults else ""))
 
     # Routing layers: signals Metal1 to Metal5, supply pins on TopMetal1
-    setup_text = open(os.path.join(arguments.flow, "setup.tcl")).read() + open(os.path.join(arguments.flow, "floorplan.tcl")).read()
+    setup_text = open(os.path.join(arguments.flow, "setup.tcl")).read() + open(floorplan_script).read()
     ranges = re.findall(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)\s+-clock\s+(\S+)-(\S+)", setup_text)
     pdn_text = open(os.path.join(arguments.flow, "pdn.tcl")).read()
     grid_pins = re.findall(r"define_pdn_grid\b.*?-pins\s+(\S+)", pdn_text)

@@ -8,7 +8,10 @@
 Both grades of the block must fit the same slot on the chip, so their
 abstracts must agree in outline and in every pin's name, direction, use,
 layers and shapes, in the same order. Antenna figures may differ, because
-they follow each layout's own wires. Exit status 1 on any difference.
+they follow each layout's own wires. A block on another outline, such as the
+compact derivative, is compared with --order-only: each pin's edge and
+layers, and the order of the pins along each edge. Exit status 1 on any
+difference.
 """
 
 import argparse
@@ -62,10 +65,59 @@ def read_abstract(path):
     return macro, size, pins
 
 
+def edge_order(size, pins):
+    """Each pin's edge, and the pins of each edge in order along it."""
+    width, height = float(size[0]), float(size[1])
+    edges = {}
+    along = {}
+    for pin in pins:
+        if pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+            continue
+        x1, y1, x2, y2 = (float(value) for value in pin["shapes"][0][1])
+        x, y = (x1 + x2) / 2, (y1 + y2) / 2
+        gaps = {"west": x, "east": width - x, "south": y, "north": height - y}
+        edge = min(gaps, key=gaps.get)
+        edges[pin["name"]] = edge
+        along.setdefault(edge, []).append((y if edge in ("west", "east") else x, pin["name"]))
+    return edges, {edge: [name for _, name in sorted(places)] for edge, places in along.items()}
+
+
+def compare_order(reference, candidate):
+    """Differences in edge, layers and order along the edges."""
+    differences = []
+    reference_edges, reference_order = edge_order(reference[1], reference[2])
+    candidate_edges, candidate_order = edge_order(candidate[1], candidate[2])
+    layers = {pin["name"]: sorted({shape[0] for shape in pin["shapes"]}) for pin in candidate[2]}
+    for pin in reference[2]:
+        name = pin["name"]
+        if name not in reference_edges:
+            continue
+        if name not in candidate_edges:
+            differences.append(f"pin {name} is missing")
+            continue
+        if candidate_edges[name] != reference_edges[name]:
+            differences.append(f"pin {name}: edge {candidate_edges[name]}, expected {reference_edges[name]}")
+        wanted = sorted({shape[0] for shape in pin["shapes"]})
+        if layers[name] != wanted:
+            differences.append(f"pin {name}: layers {layers[name]}, expected {wanted}")
+    for name in sorted(set(candidate_edges) - set(reference_edges)):
+        differences.append(f"pin {name} is not in the reference")
+    if not differences:
+        for edge, names in reference_order.items():
+            others = candidate_order.get(edge, [])
+            if names != others:
+                first = next(index for index, (left, right) in enumerate(zip(names, others)) if left != right)
+                differences.append(f"pin order differs on the {edge} edge from position {first}: "
+                                   f"{others[first]}, expected {names[first]}")
+    return differences, reference_order
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("reference", help="abstract LEF that the other must match")
     parser.add_argument("candidate", help="abstract LEF to compare")
+    parser.add_argument("--order-only", action="store_true",
+                        help="compare each pin's edge and layers and the order along each edge, not the shapes")
     arguments = parser.parse_args()
 
     try:
@@ -74,6 +126,17 @@ def main():
     except (OSError, ValueError) as error:
         print(f"compare_pins: {error}")
         return 1
+
+    if arguments.order_only:
+        differences, order = compare_order(reference, candidate)
+        for line in differences[:20]:
+            print(f"compare_pins: {line}")
+        if differences:
+            print(f"compare_pins: {arguments.candidate} differs from {arguments.reference} in {len(differences)} ways")
+            return 1
+        print("compare_pins: " + ", ".join(f"{len(names)} pins on the {edge} edge" for edge, names in order.items())
+              + ", each on its edge and layers, in the same order")
+        return 0
 
     differences = []
     if reference[0] != candidate[0]:

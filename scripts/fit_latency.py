@@ -11,12 +11,13 @@ import sys
 from collections import deque
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-LIBERTY = [
-    f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-    f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib",
-    f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib",
-    f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib",
+SRAM_MASTERS = os.environ.get("SRAM_MASTERS", "").split() or [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
 ]
+LIBERTY = [f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"] + [
+    f"{KIT}/sg13g2_sram/lib/{master}_slow_1p08V_125C.lib" for master in SRAM_MASTERS]
 
 # The chains join registers that have no functional path between them, so
 # the scan pins of a flip-flop or clock gate are never followed.

@@ -14,7 +14,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_liberty_dir $kit/sg13g2_stdcell/lib
 if {[info exists ::env(CELL_LIBERTY_DIR)] && $::env(CELL_LIBERTY_DIR) ne ""} { set cell_liberty_dir $::env(CELL_LIBERTY_DIR) }
 read_liberty $cell_liberty_dir/sg13g2_stdcell_$suffix.lib
-foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach master [expr {[info exists ::env(SRAM_MASTERS)] && $::env(SRAM_MASTERS) ne "" ? $::env(SRAM_MASTERS) : {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}}] {
     read_liberty $kit/sg13g2_sram/lib/${master}_[string map {m40C m55C} $suffix].lib
 }
 read_db   $::env(INTEGRATION_DB)

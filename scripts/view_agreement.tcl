@@ -117,6 +117,7 @@ if {[info exists ::env(AGREEMENT_LOWER_PIN)]} {
         # --------------------------------------------------------------------
 
         set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+    if {[info exists ::env(SRAM_MASTERS)] && $::env(SRAM_MASTERS) ne ""} { set sram_masters $::env(SRAM_MASTERS) }
         foreach master $sram_masters {
             read_lef [need_file $kit/sg13g2_sram/lef/$master.lef]
             read_liberty [need_file $kit/sg13g2_sram/lib/${master}_[string map {m40C m55C} $suffix].lib]

@@ -249,6 +249,7 @@ if {[info exists ::env(WORST_PATHS_CORNER)]} {
     set platform $::env(WORST_PATHS_PLATFORM)
     set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
     set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+    if {[info exists ::env(SRAM_MASTERS)] && $::env(SRAM_MASTERS) ne ""} { set sram_masters $::env(SRAM_MASTERS) }
     read_lef [need_file $platform/lef/sg13g2_tech.lef]
     read_lef [need_file $platform/lef/sg13g2_stdcell.lef]
     foreach master $sram_masters {
