@@ -26,6 +26,7 @@ include eco/eco.mk
 include eco/spares.mk
 include fast/fast.mk
 include eco/eco_views.mk
+include compact/compact.mk
 
 .DEFAULT_GOAL := all
 

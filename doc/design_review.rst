@@ -396,3 +396,70 @@ below.
        optimistic) and ``make eco-views-checks_bad``, on which release
        1.1's views fail, runs 19 and 20
      - passed for both grades
+
+
+5 Findings on the compact derivative's plan
+===========================================
+
+The plan of the compact derivative (specification, section 18) was reviewed
+against its budgets before its first layout. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Release 1.1's column of five stores with 80 um channels needs
+       5 x 219.77 + 2 x 7.56 + 3 x 80 = 1,353.97 um, against about 1,353 um
+       of derived core height and 1,351.36 um at the lower edge of the
+       specification's die area band. Release 1.1's channels, 128.9 um wide,
+       still overflowed by one track at their mouths.
+     - high
+     - The stores stand in two columns and three rows, every store facing
+       south into a channel of its own row, 232.57 um high (specification,
+       section 18.3). The floorplan script checks the arrangement on the
+       frozen core and at both edges of the band, and
+       ``scripts/check_floorplan.py --arrangement rows`` holds the placed
+       design to it.
+     - ``make compact-final-checks``; ``make compact-checks_bad`` (a band
+       down to 2,500,000 um2 stops the floorplan script, a store facing
+       north fails the check); run 21
+     - open
+   * - C2
+     - A ``frozen`` start from release 1.1's DEF lacks the 512x32 masters,
+       which the derivative's configuration does not name, and sign-off's
+       OpenROAD cannot read the 1.1 database that the layout tool wrote
+       (schema 0.139 against 0.129).
+     - medium
+     - The 1.1 final DEF is read with its own masters in OpenROAD and written
+       as a database (``compact/reference_db.tcl``), from which the
+       ``pin_order`` check starts.
+     - sign-off's ``frozen`` check on the derivative; ``compare_pins.py
+       --order-only`` in ``make compact-final-checks``, with a swapped and a
+       moved pin in ``make compact-checks_bad``; run 21
+     - open
+   * - C3
+     - A fourth level in CI repeats the bench, coverage and mutants on the
+       same RTL as release 1.1's and would push CI past its aim of about 20
+       minutes.
+     - medium
+     - CI runs once what two levels repeat on the same files and lists its
+       budget by step in the README.
+     - CI, with the budget by step in the README
+     - open
+   * - C4
+     - A timing plan that expects the SRAM read to bind misdirects the
+       work: the 512x16 macro's clock to read data is 6.358 ns at the slow
+       corner, 0.2 ns under the 512x32 macro's 6.555 ns.
+     - low
+     - The plan expects the accumulate and the road warrior compare to bind
+       and the read to keep about 1.5 ns (specification, section 18.5).
+     - the derivative's worst-path table (``runs/worst_paths_compact.rst``),
+       run 21
+     - open

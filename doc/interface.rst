@@ -220,8 +220,12 @@ undefined after power-up.
 
 IDENTITY tells software which block and which release it talks to. The block
 code 0x5A53 is the same in every release and variant of this block. The
-variant is 0 for this block, and a derived block with other sizes gets its own
-variant number. The revision counts releases, with the major release in bits
+variant is 0 for this block. A derived block gets a variant number of its own
+only where software sees a difference: another window depth, map or constant
+bank size, hit store depth, counter width or register map. The faster grade and
+the compact derivative differ from release 1.1 in timing and in the width of
+the hit store macros, which software never sees, so both read variant 0 and
+revision 0x11 (specification, sections 16 and 18). The revision counts releases, with the major release in bits
 7:4 and the minor release in bits 3:0, so release 1.1 reads 0x11. IDENTITY
 does not depend on any reset. Release 1.0 has no IDENTITY register and answers
 an access to 0x001C with DECERR, so software reads 0x001C first and takes a
