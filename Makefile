@@ -33,6 +33,7 @@ include compact/compact.mk
 SIGNOFF_CONFIG     := signoff/zaratite.toml
 ECO_SIGNOFF_CONFIG := signoff/zaratite_eco.toml
 FAST_SIGNOFF_CONFIG := signoff/zaratite_fast.toml
+COMPACT_SIGNOFF_CONFIG := signoff/zaratite_compact.toml
 SIGNOFF_DIR        := build/signoff
 
 .PHONY: all test ci cases cases-check model-test signoff-quick signoff-quick-eco signoff-early signoff final-checks run-tables check_gating_synth
@@ -42,7 +43,8 @@ SIGNOFF_DIR        := build/signoff
 # ----------------------------------------------------------------------------
 
 all: cases-check model-test bench-all bench-alt place layout_picture layout manifest final-checks \
-     eco-layout eco-manifest eco-final-checks fast-layout fast-manifest fast-final-checks eco-views eco-views-manifest
+     eco-layout eco-manifest eco-final-checks fast-layout fast-manifest fast-final-checks eco-views eco-views-manifest \
+     compact-layout compact-manifest compact-final-checks
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -92,33 +94,37 @@ final-checks: $(FINAL_DB)
 	$(MAKE) check_views VIEWS_TABLE=build/checks/check_views/liberty_timing.rst
 
 # Everything from a clean checkout to GDS, release 1.0, the ECO of release
-# 1.1 and the faster grade, then the sign-off command on each and the own
-# checks. Failures of the command are the next work. The generated tables of
-# the documents are written again from the 1.1 and faster grade runs, so
-# that a clean work tree afterwards shows that the rebuild gave the committed
-# figures. SIGNOFF_FLAGS takes --release for a release run.
+# 1.1, the faster grade and the compact derivative, then the sign-off
+# command on each and the own checks. Failures of the command are the next
+# work. The generated tables of the documents are written again from the
+# 1.1, faster grade and derivative runs, so that a clean work tree afterwards
+# shows that the rebuild gave the committed figures. SIGNOFF_FLAGS takes
+# --release for a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: layout eco-layout fast-layout eco-views
+signoff: layout eco-layout fast-layout eco-views compact-layout
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; \
 	status=$$?; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
 	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF) || status=1; \
+	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF) || status=1; \
 	$(MAKE) final-checks || status=1; \
 	$(MAKE) eco-final-checks || status=1; \
 	$(MAKE) fast-final-checks || status=1; \
-	$(MAKE) eco-checks_bad spares_bad fast-checks_bad eco-views-checks_bad || status=1; \
+	$(MAKE) compact-final-checks || status=1; \
+	$(MAKE) eco-checks_bad spares_bad fast-checks_bad eco-views-checks_bad compact-checks_bad || status=1; \
 	$(MAKE) run-tables || status=1; \
 	exit $$status
 
 # The views of every release must match their manifests, and the tables
-# describe the layouts of releases 1.1 and 1.2 and the views handed over,
-# those of releases 1.1.1 and 1.2.
+# describe the layouts of releases 1.1, 1.2 and 1.3 and the views handed
+# over, those of releases 1.1.1, 1.2 and 1.3.
 run-tables:
 	$(MAKE) manifest-check
 	$(MAKE) eco-tables
 	$(MAKE) fast-tables
 	$(MAKE) eco-views-tables
+	$(MAKE) compact-tables
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -131,7 +137,8 @@ test: ci
 # hold the stitched chains and the placed design.
 CI_STEPS := model-test cases-check signoff-quick signoff-quick-eco place check_flow check_floorplan check_fanout \
             fit_latency check_gating_synth signoff-early equivalence \
-            signoff-quick-fast fast-place fast-ci-checks signoff-early-fast eco-views-ci
+            signoff-quick-fast fast-place fast-ci-checks signoff-early-fast eco-views-ci \
+            signoff-quick-compact compact-place compact-ci-checks signoff-early-compact
 
 check_gating_synth: $(NETLIST)
 	$(MAKE) check_gating GATING_NETLIST=$(NETLIST)

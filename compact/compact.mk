@@ -21,6 +21,7 @@ COMPACT_MASTERS  := RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_b
 COMPACT_INPUTS   := $(sort $(wildcard $(COMPACT_STEPS)/*.tcl)) $(sort $(wildcard fast/steps/*.tcl)) \
                     flow/fanout_tree.tcl eco/free_space.tcl eco/spares.tcl $(COMPACT_PINS)
 COMPACT_DB       := $(COMPACT_DIR)/final.odb
+COMPACT_REFERENCE := $(COMPACT_DIR)/reference_1_1.odb
 COMPACT_HANDOFF  := $(COMPACT_DIR)/handoff
 
 # ----------------------------------------------------------------------------
@@ -67,7 +68,7 @@ compact-synth: $(COMPACT_SRC)/patched
 compact-floorplan: $(COMPACT_SRC)/patched $(COMPACT_PINS)
 	$(COMPACT_MAKE) floorplan
 
-compact-place: $(COMPACT_SRC)/patched $(COMPACT_PINS)
+compact-place: $(COMPACT_SRC)/patched $(COMPACT_PINS) $(COMPACT_REFERENCE)
 	$(COMPACT_MAKE) place
 
 compact-route: $(COMPACT_SRC)/patched $(COMPACT_PINS)
@@ -76,14 +77,12 @@ compact-route: $(COMPACT_SRC)/patched $(COMPACT_PINS)
 compact-finish: $(COMPACT_SRC)/patched $(COMPACT_PINS)
 	$(COMPACT_MAKE) finish
 
-compact-layout: $(COMPACT_SRC)/patched $(COMPACT_PINS)
+compact-layout: $(COMPACT_SRC)/patched $(COMPACT_PINS) $(COMPACT_REFERENCE)
 	$(COMPACT_MAKE) layout
 
 # ----------------------------------------------------------------------------
 # Release 1.1 for the pin order check
 # ----------------------------------------------------------------------------
-
-COMPACT_REFERENCE := $(COMPACT_DIR)/reference_1_1.odb
 
 $(COMPACT_REFERENCE): compact/reference_db.tcl $(ECO_FINAL_DB)
 	@mkdir -p $(COMPACT_DIR)
@@ -171,6 +170,11 @@ compact-tables: compact-manifest
 	    WORST_PATHS_RST=runs/worst_paths_compact.rst
 	$(MAKE) view-agreement $(COMPACT_AGREEMENT) AGREEMENT_TABLE=doc/generated/view_agreement_compact.rst
 	$(MAKE) check_views $(COMPACT_READBACK) VIEWS_TABLE=doc/generated/liberty_timing_compact.rst
+	$(MAKE) integration-tables INTEGRATION_RUN="$(COMPACT_RUN)" INTEGRATION_FLOW_DIR=$(COMPACT_DIR) \
+	    INTEGRATION_REPORT=$(COMPACT_SIGNOFF)/report.json INTEGRATION_DIR=$(COMPACT_CHECKS)/integration \
+	    INTEGRATION_DOC_DIR=$(COMPACT_CHECKS)/integration INTEGRATION_TABLES=pin_table
+	sed 's/make integration-tables/make compact-tables/' $(COMPACT_CHECKS)/integration/pin_table.rst \
+	    > doc/generated/pin_table_compact.rst
 
 compact-picture: compact-layout flow/final_picture.tcl
 	SRAM_MASTERS="$(COMPACT_MASTERS)" QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COMPACT_DIR)/final.def \
@@ -230,8 +234,8 @@ compact-checks_bad: compact-layout
 	@grep -q "store arrangement *FAIL .*faces north" $(COMPACT_BAD)/floorplan.log
 	@grep -q "pin sides *FAIL .*1 hit pins beside a store" $(COMPACT_BAD)/floorplan.log
 	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    first = re.search(r"(  PIN axi_wdata\[8\]\n.*?RECT)([^;]*)(;.*?  END axi_wdata\[8\]\n)", text, re.S); \
-	    second = re.search(r"(  PIN scan_in\[4\]\n.*?RECT)([^;]*)(;.*?  END scan_in\[4\]\n)", text, re.S); \
+	    first = re.search(r"(  PIN axi_wdata\[8\]\n.*?\n *RECT)([^;]*)(;.*?  END axi_wdata\[8\]\n)", text, re.S); \
+	    second = re.search(r"(  PIN scan_in\[4\]\n.*?\n *RECT)([^;]*)(;.*?  END scan_in\[4\]\n)", text, re.S); \
 	    a, b = sorted([first, second], key=lambda m: m.start()); \
 	    sys.stdout.write(text[:a.start(2)] + b.group(2) + text[a.end(2):b.start(2)] + a.group(2) + text[b.end(2):])' \
 	    $(COMPACT_HANDOFF)/zaratite.lef > $(COMPACT_BAD)/swapped_pins.lef

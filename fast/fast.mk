@@ -141,8 +141,12 @@ fast-tables: fast-manifest
 # stitched netlist with the RTL.
 .PHONY: signoff-quick-fast signoff-early-fast fast-ci-checks
 
+# The faster grade's RTL and bench are release 1.1's, and the bench runs the
+# RTL without delays, so its bench, coverage and mutants would repeat those
+# of signoff-quick-eco cycle for cycle, with only another period number. CI
+# runs them once, on release 1.1; the full sign-off runs them on each level.
 signoff-quick-fast: $(ECO_SRC)/patched
-	signoff run signoff/zaratite_fast.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/quick_fast
+	signoff run signoff/zaratite_fast.toml --only lock,design --out $(SIGNOFF_DIR)/quick_fast
 
 signoff-early-fast: fast-place
 	signoff run signoff/zaratite_fast.toml --early $(FAST_DIR)/06_detail_place.def --out $(SIGNOFF_DIR)/early_fast
