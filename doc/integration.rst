@@ -445,3 +445,47 @@ this SPEF, still agree with sign-off as above.
 The faster grade's Liberty read-back by port group follows.
 
 .. include:: generated/liberty_timing_fast.rst
+
+
+12 Compact derivative
+=====================
+
+The compact derivative (release 1.3, specification section 18) is release
+1.1's function on five two-port 512x16 hit stores, laid out on an outline of
+its own at the standard grade's clocks and port budgets (section 5). Software
+cannot tell it from release 1.1: IDENTITY reads 0x5A530011, throughput and
+fit latency are the same, and the register map is unchanged. The chip knows
+which block it holds by the cell that it instantiates, whose abstract and
+views come from the derivative's own folder.
+
+The derivative does not fit release 1.1's slot. Its outline is 2047.12 x
+1364.75 um (2,793,814 um2, 18% less than release 1.1's 3,423,500 um2), with
+the origin at the lower left corner, so the chip's floorplan must give it a
+slot of its own. Every pin keeps its edge, its layer and its order along the
+edge of release 1.1, so the chip's wiring to the block keeps its order, but
+the positions are this outline's and differ from release 1.1's. The supply
+pins, grid, routing layers and TopMetal2 rule of section 4 apply unchanged.
+The derivative's pins are listed below by port group.
+
+.. include:: generated/pin_table_compact.rst
+
+The derivative's views are built by ``make compact-layout`` into
+``build/compact/handoff/`` and listed in their own manifest. They are written
+as the faster grade's are: with the cell Liberty that sign-off times with and
+from parasitics extracted with the technology LEF's via resistances. The
+constraints are ``zaratite_func.sdc`` and ``zaratite_shift.sdc`` in the same
+folder, from the standard grade's constraints. The spare groups and revision
+ties follow section 10, with the groups listed in
+``doc/generated/spare_groups_compact.rst``.
+
+.. include:: generated/manifest_compact.rst
+
+The derivative's views are compared with sign-off's timing of the same layout
+below, port by port, against the 50 ps bound of section 11.1, which ``make
+compact-final-checks`` holds them to.
+
+.. include:: generated/view_agreement_compact.rst
+
+The derivative's Liberty read-back by port group follows.
+
+.. include:: generated/liberty_timing_compact.rst
