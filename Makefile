@@ -143,8 +143,14 @@ CI_STEPS := model-test cases-check signoff-quick signoff-quick-eco place check_f
 check_gating_synth: $(NETLIST)
 	$(MAKE) check_gating GATING_NETLIST=$(NETLIST)
 
-# Make stops at the first step that fails, so reaching the end means all passed
-ci: $(CI_STEPS)
+# The steps run in order, each timed for the README's budget, and the first
+# that fails stops the run, so reaching the end means all passed.
+ci:
+	@for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # ----------------------------------------------------------------------------
