@@ -30,6 +30,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 18   84a2aa9   release 1.2, PASS      +0.621    0        +0.098      0         0      744,802      18_release.rst
 19   164e99f   views 1.1.1, PASS      +0.678    0        +0.126      0         0      739,682      19_standard_views.rst
 20   1b9c0ae   release 1.1.1, PASS    +0.678    0        +0.126      0         0      739,682      20_release.rst
+21   50c4f93   compact, sign-off PASS +0.885    0        +0.052      0         0      721,910      21_compact.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -61,3 +62,8 @@ Run 19 wrote the standard grade's views again from the unchanged 1.1 layout,
 as release 1.1.1, and measured them within 24 ps of sign-off; its figures
 are those of release 1.1's sign-off on the same layout. Run 20 is the release
 run of release 1.1.1 from a clean checkout, with all three levels.
+
+Run 21 is the first layout of the compact derivative, on its own outline of
+2047.12 x 1364.75 um with five 512x16 hit stores. It passed every sign-off
+check but ``record`` on its first run, and the run with ``--record`` wrote
+the level's figures. Its WNS and hold are sign-off's.

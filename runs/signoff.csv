@@ -13,6 +13,20 @@ zaratite,setup_slack_ns,0.65931
 zaratite,synth_cells,25152
 zaratite,timed_endpoints,39363
 zaratite,wire_length_um,2.16155e+06
+zaratite_compact,bench_cycles_per_fit,7
+zaratite_compact,cell_area_um2,721910
+zaratite_compact,core_area_um2,2.76702e+06
+zaratite_compact,die_area_um2,2.79381e+06
+zaratite_compact,excepted_endpoints,3886
+zaratite_compact,exceptions,6
+zaratite_compact,hold_slack_ns,0.052398
+zaratite_compact,max_delays_ns,44.951
+zaratite_compact,period_ns,8.317
+zaratite_compact,power_mw,17.7512
+zaratite_compact,setup_slack_ns,0.885452
+zaratite_compact,synth_cells,25042
+zaratite_compact,timed_endpoints,39363
+zaratite_compact,wire_length_um,2.20204e+06
 zaratite_eco,bench_cycles_per_fit,7
 zaratite_eco,cell_area_um2,739682
 zaratite_eco,core_area_um2,3.38909e+06
