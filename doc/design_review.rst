@@ -430,7 +430,7 @@ against its budgets before its first layout. The findings are listed below.
      - ``make compact-final-checks``; ``make compact-checks_bad`` (a band
        down to 2,500,000 um2 stops the floorplan script, a store facing
        north fails the check); run 21
-     - open
+     - passed
    * - C2
      - A ``frozen`` start from release 1.1's DEF lacks the 512x32 masters,
        which the derivative's configuration does not name, and sign-off's
@@ -443,7 +443,7 @@ against its budgets before its first layout. The findings are listed below.
      - sign-off's ``frozen`` check on the derivative; ``compare_pins.py
        --order-only`` in ``make compact-final-checks``, with a swapped and a
        moved pin in ``make compact-checks_bad``; run 21
-     - open
+     - passed
    * - C3
      - A fourth level in CI repeats the bench, coverage and mutants on the
        same RTL as release 1.1's and would push CI past its aim of about 20
@@ -451,8 +451,9 @@ against its budgets before its first layout. The findings are listed below.
      - medium
      - CI runs once what two levels repeat on the same files and lists its
        budget by step in the README.
-     - CI, with the budget by step in the README
-     - open
+     - CI, with the budget by step in the README: 21 steps in 20 min 26 s
+       from a clean checkout with an empty HOME, beside a release run
+     - passed
    * - C4
      - A timing plan that expects the SRAM read to bind misdirects the
        work: the 512x16 macro's clock to read data is 6.358 ns at the slow
@@ -461,5 +462,5 @@ against its budgets before its first layout. The findings are listed below.
      - The plan expects the accumulate and the road warrior compare to bind
        and the read to keep about 1.5 ns (specification, section 18.5).
      - the derivative's worst-path table (``runs/worst_paths_compact.rst``),
-       run 21
-     - open
+       run 21 (accumulate +0.885 ns, compare +1.022 ns, read +1.089 ns)
+     - passed
