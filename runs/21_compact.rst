@@ -146,6 +146,22 @@ workload's reads and writes are the same and the 512x16 macro's energy per
 access is close to the 512x32's. The 48 spare groups are the 6 x 8 grid that
 0.65% of the 1.02 mm2 free core asks for, every point with a group.
 
-Not run here: the kit's density rules, as for the other levels. The kit's
-extra DRC rules were run once on this GDS in a configuration of their own
-(``make compact-drc-extra``); their result is recorded in the README.
+The kit's extra DRC rules
+=========================
+
+Sign-off's ``drc`` ran once on this GDS with the kit's extra rules, in a
+configuration of its own (``signoff/zaratite_compact_extra_rules.toml``,
+``make compact-drc-extra``), since ``extra_rules`` cannot be set on the
+command line. It ran 862 rules, against the 590 of the main rules, in 46
+minutes, and none left a marker:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2742 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist,
+                 RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+           note: density was not checked
+
+With no broken rule there was no cause to look for in the released layouts,
+which were not run with the extra rules. Not run here: the kit's density
+rules, as for the other levels.

@@ -31,6 +31,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 19   164e99f   views 1.1.1, PASS      +0.678    0        +0.126      0         0      739,682      19_standard_views.rst
 20   1b9c0ae   release 1.1.1, PASS    +0.678    0        +0.126      0         0      739,682      20_release.rst
 21   50c4f93   compact, sign-off PASS +0.885    0        +0.052      0         0      721,910      21_compact.rst
+22   945fb12   release 1.3, tree      +0.885    0        +0.052      0         0      721,910      22_release.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -67,3 +68,7 @@ Run 21 is the first layout of the compact derivative, on its own outline of
 2047.12 x 1364.75 um with five 512x16 hit stores. It passed every sign-off
 check but ``record`` on its first run, and the run with ``--record`` wrote
 the level's figures. Its WNS and hold are sign-off's.
+Run 22 was the release run of all four levels from a clean checkout; every
+level passed sign-off, but one generated table came out with another
+verdict in its text, so the work tree was not clean and the run was
+repeated as run 23.
