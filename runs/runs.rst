@@ -32,6 +32,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 20   1b9c0ae   release 1.1.1, PASS    +0.678    0        +0.126      0         0      739,682      20_release.rst
 21   50c4f93   compact, sign-off PASS +0.885    0        +0.052      0         0      721,910      21_compact.rst
 22   945fb12   release 1.3, tree      +0.885    0        +0.052      0         0      721,910      22_release.rst
+23   d0c99a5   release 1.3, PASS      +0.885    0        +0.052      0         0      721,910      23_release.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -72,3 +73,4 @@ Run 22 was the release run of all four levels from a clean checkout; every
 level passed sign-off, but one generated table came out with another
 verdict in its text, so the work tree was not clean and the run was
 repeated as run 23.
+Run 23 is that repeat from commit d0c99a5, with a clean work tree.
