@@ -188,9 +188,9 @@ compact-picture: compact-layout flow/final_picture.tcl
 # The command's design check, the flow through detailed placement with the
 # floorplan, scan, fanout, latency and gating checks, the early sign-off on
 # the placed design, and equivalence of the stitched netlist with the RTL.
-# The bench, coverage and mutants run once, on release 1.1's RTL, which the
-# derivative changes only in the hit store's width (README, continuous
-# integration).
+# The derivative's bench runs here. Its coverage and mutants run only in the
+# full sign-off, because CI runs them once on release 1.1's RTL, which the
+# derivative changes only in the hit store's width.
 .PHONY: signoff-quick-compact signoff-early-compact compact-ci-checks
 
 signoff-quick-compact: $(COMPACT_SRC)/patched

@@ -450,8 +450,8 @@ against its budgets before its first layout. The findings are listed below.
        minutes.
      - medium
      - CI runs once what two levels repeat on the same files and lists its
-       budget by step in the README.
-     - CI, with the budget by step in the README: 21 steps in 20 min 26 s
+       budget by step (CI budget by step, section 3).
+     - CI, with the budget by step (CI budget by step, section 3): 21 steps in 20 min 26 s
        from a clean checkout with an empty HOME, beside a release run
      - passed
    * - C4

@@ -184,7 +184,7 @@ fast-checks_bad: fast-layout
 	@echo "fast-checks_bad: the moved pin, the swapped pin order, the optimistic view and the bad views of the read-back were refused"
 
 # ----------------------------------------------------------------------------
-# Picture of the faster grade for the README
+# Picture of the faster grade
 # ----------------------------------------------------------------------------
 
 .PHONY: fast-picture

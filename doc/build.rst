@@ -1,0 +1,143 @@
+==========================
+Zaratite-SVT Build Targets
+==========================
+
+Every release of the block ``zaratite`` is built by make from the committed
+files of a clean checkout, with the installed tools and the IHP SG13G2 PDK.
+The test command of continuous integration, ``make ci``, is described with
+its time by step in the run records (CI budget by step). The other targets
+follow.
+
+
+1 Layouts and views
+===================
+
+The targets below build the layouts and their hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make``
+     - Rebuilds every result from committed files: release 1.0 to GDS and
+       its views, the ECO of release 1.1 and its views, the views of release
+       1.1.1, the faster grade and its views, and the compact derivative and
+       its views.
+   * - ``make layout``, ``make handoff``
+     - Release 1.0 to GDS and its views in ``build/flow/handoff/``.
+   * - ``make eco-layout``
+     - The ECO of release 1.1 on the 1.0 database, to GDS and its views in
+       ``build/eco/handoff/``.
+   * - ``make eco-views``
+     - Release 1.1.1, the standard grade's views written again from the 1.1
+       database into ``build/eco_views/handoff/``.
+   * - ``make fast-layout``
+     - The faster grade (release 1.2) to GDS and its views in
+       ``build/fast/handoff/``.
+   * - ``make compact-layout``
+     - The compact derivative (release 1.3) to GDS and its views in
+       ``build/compact/handoff/``.
+   * - ``make fast-baseline``
+     - Release 1.1's layout timed at 7.561 ns (run 13).
+   * - ``make revision-trial``
+     - The metal-only revision change on a copy of the 1.1 layout, judged by
+       sign-off's ``frozen`` check.
+
+
+2 Sign-off and own checks
+=========================
+
+The full sign-off, the project's own checks and their bad inputs are run by
+the targets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make signoff``
+     - Builds all of the releases and runs the full sign-off command on each
+       layout (``signoff/zaratite.toml``, ``signoff/zaratite_eco.toml``,
+       ``signoff/zaratite_fast.toml``, ``signoff/zaratite_compact.toml``),
+       the own checks on each final database and set of views and the bad
+       inputs of the own checks. It writes the generated tables of the
+       documents again from releases 1.1, 1.1.1, 1.2 and 1.3. A release run
+       adds ``SIGNOFF_FLAGS=--release``.
+   * - ``make final-checks``, ``make eco-final-checks``
+     - Fanout, latency, floorplan, reset, scan shift, clock gating and view
+       read-back checks on each release's final database.
+   * - ``make eco-views-checks``, ``make eco-views-checks_bad``
+     - Release 1.1.1's checks, which ``make eco-final-checks`` runs: layout
+       views equal to 1.1's, views against sign-off, read-back and SPEF
+       against sign-off's. The bad inputs are the 1.1 views, the read-back's
+       bad views and a SPEF without a port net.
+   * - ``make fast-final-checks``, ``make fast-checks_bad``
+     - The faster grade's own checks: fanout, latency, floorplan and scan,
+       reset, scan shift, gating, view read-back, ties and spares, pins
+       against 1.1, worst paths against sign-off and views against sign-off.
+       The second target runs their bad inputs.
+   * - ``make compact-final-checks``, ``make compact-checks_bad``
+     - The derivative's own checks: fanout, latency, floorplan and store
+       arrangement, scan, reset, scan shift, gating, views against sign-off
+       and read-back, ties and spares, pin order against 1.1, worst paths
+       against sign-off. The bad inputs are a die area band that the
+       arrangement does not fit, a store facing north and a hit pin beside a
+       store, swapped and moved pins, an optimistic view and the read-back's
+       bad views.
+   * - ``make manifest-check``, ``make eco-manifest``
+     - Hold the views of releases 1.0, 1.1, 1.1.1, 1.2 and 1.3 to their
+       manifests, and write the 1.1 manifest with the views that changed.
+   * - ``make eco-checks_bad``, ``make spares_bad``
+     - The bad inputs of the netlist patch, the removed-cell table, the
+       manifest check, the tie and spare check, the revision change, the 1.1
+       bench and the spare placement.
+   * - ``make compact-drc-extra``
+     - Sign-off's drc with the kit's extra rules on the derivative's GDS
+       (outside CI, over an hour).
+
+
+3 Tables, manifests and pictures
+================================
+
+The generated tables, manifests and pictures of the documents are written by
+the targets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make eco-views-manifest``, ``make eco-views-tables``
+     - Release 1.1.1's manifest against 1.1, and its generated tables.
+   * - ``make fast-manifest``, ``make fast-tables``
+     - The faster grade's manifest against 1.1, and its generated tables.
+   * - ``make compact-manifest``, ``make compact-tables``, ``make
+       compact-picture``
+     - The derivative's manifest against 1.1, its generated tables, and its
+       picture.
+   * - ``make worst-paths``, ``make integration-tables``
+     - The worst path of each timing group against sign-off (the worst-path
+       tables of the run records) and the measured tables of the integration
+       notes.
+
+
+4 Simulation and models
+=======================
+
+The bench runs and the protocol models have targets of their own, listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make bench-all``, ``make bench-alt-all``
+     - The twelve bench runs of release 1.0 at ``WINDOW_DEPTH`` 16 and 8.
+   * - ``make model``
+     - The protocol models (outside CI).
