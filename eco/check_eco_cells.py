@@ -98,8 +98,16 @@ def check_pairs(design, masters, pins, bits, findings):
     return len(pairs)
 
 
-def check_spares(design, masters, directions, pins, findings):
-    """Each spare group: one abutted run, every input on its own tie, no output used."""
+def read_used(path):
+    """Names in the first column of the binding step's list of used spares."""
+    if not path:
+        return set()
+    return {line.split()[0] for line in open(path) if line.strip() and not line.startswith("#")}
+
+
+def check_spares(design, masters, directions, pins, findings, used=frozenset()):
+    """Each spare group: one abutted run, every input of a free spare on its
+    own tie and no output used; every used spare drives a net."""
     components = design["components"]
     groups = defaultdict(list)
     for name, component in components.items():
@@ -128,6 +136,12 @@ def check_spares(design, masters, directions, pins, findings):
             area += width * height
             cells += 1
             if name in ties:
+                continue
+            if name in used:
+                outputs = [pins.get((name, pin)) for pin, direction in directions[component["master"]].items()
+                           if direction == "OUTPUT"]
+                if not any(net is not None and len(design["nets"][net]["connections"]) > 1 for net in outputs):
+                    findings.add("%s is listed as used but drives nothing" % name)
                 continue
             for pin, direction in directions[component["master"]].items():
                 net = pins.get((name, pin))
@@ -193,6 +207,7 @@ def main():
     parser.add_argument("--groups", type=int, required=True, help="spare groups expected")
     parser.add_argument("--table", help="reStructuredText table of the spare groups to write")
     parser.add_argument("--run", default="this run", help="run that the table names")
+    parser.add_argument("--used", help="list of the spares that a metal-only change uses")
     args = parser.parse_args()
 
     masters = {}
@@ -207,12 +222,15 @@ def main():
 
     findings = Findings()
     pairs = check_pairs(design, masters, pins, args.bits, findings)
-    groups, cells, area, centres, members = check_spares(design, masters, directions, pins, findings)
+    used = read_used(args.used)
+    groups, cells, area, centres, members = check_spares(design, masters, directions, pins, findings, used)
     if groups != args.groups:
         findings.add("%d spare groups, expected %d" % (groups, args.groups))
+    for name in sorted(used - set(design["components"])):
+        findings.add("used spare %s is not in the layout" % name)
 
     print("check_eco_cells: %d revision tie pairs, %d spare groups, %d spare cells, %.1f um2"
-          % (pairs, groups, cells, area))
+          % (pairs, groups, cells, area) + (", %d of them used" % len(used) if args.used else ""))
     for rank, values in enumerate(reach(design, centres, 4), start=1):
         if values:
             print("check_eco_cells: group %d nearest to a logic cell, Manhattan distance: median %.0f um, "
@@ -222,7 +240,8 @@ def main():
         print("check_eco_cells: " + line)
     if findings.lines:
         sys.exit("check_eco_cells: %d findings in %s" % (len(findings.lines), args.def_path))
-    print("check_eco_cells: every tie pair abutted with one reader, every spare input tied")
+    print("check_eco_cells: every tie pair abutted with one reader, every input of a free spare tied"
+          + (", every used spare driving a net" if args.used else ""))
     if args.table:
         write_table(args.table, args.run, members, design["units"])
 

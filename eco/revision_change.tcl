@@ -10,60 +10,14 @@ set block    [ord::get_db_block]
 set revision [expr {$::env(REVISION_VALUE)}]
 set report   [open $out_dir/revision.rpt w]
 
-# Pins on a net other than the driving tie's own
-proc readers {net tie} {
-    lmap iterm [$net getITerms] {
-        if {[$iterm getInst] eq $tie} continue
-        set iterm
-    }
-}
+source [file join [file dirname [info script]] revision_ties.tcl]
 
 # ----------------------------------------------------------------------------
 # Rewiring
 # ----------------------------------------------------------------------------
 
-# No cell is added, removed or moved, and the fill stays: each changed bit's
-# readers move from the net of one tie of the pair to that of the other.
-
-# Tie pairs by bit, found by name
-set pairs {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(.*revision_bits\\?\[(\d+)\\?\]\.u_tie)\.u_(high|low)$} [$inst getName] - pair bit side]} {
-        dict set pairs $bit $side $inst
-    }
-}
-set width [dict size $pairs]
-if {$width == 0} { error "revision: no revision tie pairs in the layout" }
-if {$revision < 0 || $revision >> $width} {
-    error "revision: [format 0x%X $revision] does not fit the $width revision bits"
-}
-
 global_route -start_incremental
-
-set changed {}
-for {set bit 0} {$bit < $width} {incr bit} {
-    if {![dict exists $pairs $bit high] || ![dict exists $pairs $bit low]} { error "revision: no tie pair for bit $bit" }
-    set high [dict get $pairs $bit high]
-    set low  [dict get $pairs $bit low]
-    set high_net [[$high findITerm L_HI] getNet]
-    set low_net  [[$low findITerm L_LO] getNet]
-    if {$high_net eq "NULL" || $low_net eq "NULL"} { error "revision: a tie of bit $bit has no net" }
-
-    set high_readers [readers $high_net $high]
-    set low_readers  [readers $low_net $low]
-    if {[llength $high_readers] + [llength $low_readers] != 1} {
-        error "revision: bit $bit has [llength $high_readers] readers on its high tie and [llength $low_readers] on its low tie"
-    }
-    set value [expr {[llength $high_readers] == 1}]
-    set wanted [expr {($revision >> $bit) & 1}]
-    puts $report [format "bit %d  %d -> %d" $bit $value $wanted]
-    if {$value == $wanted} continue
-
-    set reader [lindex [expr {$value ? $high_readers : $low_readers}] 0]
-    $reader disconnect
-    $reader connect [expr {$wanted ? $high_net : $low_net}]
-    lappend changed $high_net $low_net
-}
+set changed [rewire_revision $block $revision $report]
 
 set rerouted 0
 foreach net $changed {

@@ -214,6 +214,7 @@ def main():
     parser.add_argument("--override", help="DEF fragment of pins and components laid over the DEF")
     parser.add_argument("--band", type=float, default=3.0, help="allowed points either side of 53 percent")
     parser.add_argument("--spares", help="name pattern of spare flip-flops, which stand in no chain")
+    parser.add_argument("--used-spares", help="list of the spares that a metal-only change uses, which are logic")
     parser.add_argument("--floorplan", help="floorplan script, if not the one in the flow folder")
     parser.add_argument("--stores", default="RM_IHPSG13_2P_512x32_c2_bm_bist", help="master of the hit stores")
     parser.add_argument("--arrangement", choices=("column", "rows"), default="column",
@@ -425,7 +426,11 @@ def main():
             chain_faults.append("chain %d: %d flip-flops, clocks %s, %s" % (
                 index, len(members), ",".join(str(c) for c in clocks), "ends at its scan output" if reached_end else "does not reach its scan output"))
     flops = [name for name, entry in design["components"].items() if entry["master"].startswith("sg13g2_sdf")]
-    spares = [name for name in flops if arguments.spares and fnmatch.fnmatchcase(name, arguments.spares)]
+    used = set()
+    if arguments.used_spares:
+        used = {line.split()[0] for line in open(arguments.used_spares) if line.strip() and not line.startswith("#")}
+    spares = [name for name in flops
+              if arguments.spares and fnmatch.fnmatchcase(name, arguments.spares) and name not in used]
     spare_set = set(spares)
     flops = [name for name in flops if name not in spare_set]
     chained = sum(length for _, length, _, _ in chains)

@@ -379,7 +379,7 @@ def unit_of(name):
 # The specification's table of ungated registers
 # ----------------------------------------------------------------------------
 
-def read_table(path):
+def read_table(path, title=SECTION_TITLE):
     try:
         lines = open(path).read().split("\n")
     except OSError as error:
@@ -392,9 +392,9 @@ def read_table(path):
                 and lines[index - 1].strip() and len(line) >= len(lines[index - 1].rstrip()))
 
     titles = [index - 1 for index in range(1, len(lines)) if is_underline(index)]
-    start = next((title for title in titles if SECTION_TITLE.lower() in lines[title].lower()), None)
+    start = next((line for line in titles if title.lower() in lines[line].lower()), None)
     if start is None:
-        raise CheckError(f"{path}: no section titled '{SECTION_TITLE}'")
+        raise CheckError(f"{path}: no section titled '{title}'")
     end = next((title for title in titles if title > start), len(lines))
     if end > 0 and end < len(lines) and re.fullmatch(r"(\S)\1+", lines[end - 1].strip()):
         end -= 1
@@ -478,6 +478,8 @@ def main():
     parser.add_argument("--label", help="what the report's title names, such as a run")
     parser.add_argument("--list", action="store_true", help="list every clock gate and SRAM macro")
     parser.add_argument("--spares", help="name pattern of spare flip-flops, whose clock is tied")
+    parser.add_argument("--used-spares", help="list of the spares that a metal-only change uses, which are logic")
+    parser.add_argument("--also-section", help="title of a section whose table of ungated registers comes first")
     arguments = parser.parse_args()
 
     errors = []
@@ -497,9 +499,15 @@ def main():
     # table's rows.
     try:
         entries = read_table(arguments.spec)
+        if arguments.also_section:
+            entries = read_table(arguments.spec, arguments.also_section) + entries
     except CheckError as error:
         errors.append(str(error))
         entries = []
+
+    used = set()
+    if arguments.used_spares:
+        used = {line.split()[0] for line in open(arguments.used_spares) if line.strip() and not line.startswith("#")}
 
     # Registers and their roots
     flops, latches, macros, gates, spares = {}, [], [], {}, []
@@ -520,7 +528,8 @@ def main():
             errors.append(f"{cell.name} {name} has {len(roots)} clock pins")
             continue
         root = roots[0][1]
-        if cell.kind == "flop" and arguments.spares and fnmatch.fnmatchcase(name, arguments.spares):
+        if cell.kind == "flop" and arguments.spares and fnmatch.fnmatchcase(name, arguments.spares) \
+                and name not in used:
             if root[0] != "constant":
                 errors.append(f"spare flip-flop {name} has a clock ({root[0]}: {root[1]})")
             spares.append(name)
