@@ -193,27 +193,31 @@ Address          Name              Access       Reset       Content
 ===============  ================  ===========  ==========  ===============================================
 0x0000           CONTROL           RW           0x0         bit 0 ``run``
 0x0004           STATUS            see below    0x1         bit 0 ``idle``, bit 1 ``hit_parity_error``,
-                                                            bit 2 ``road_parity_error``, bit 3 ``hit_overflow``
+                                                            bit 2 ``road_parity_error``, bit 3 ``hit_overflow``,
+                                                            bit 4 ``track_stall`` (revision 0x14 and later)
 0x0008           DROPPED_HITS      RO           0x0         bits 15:0, hits dropped, saturating at 65,535
 0x000C           FIT_COUNT         RO           0x0         combinations dispatched
 0x0010           TRACK_COUNT       RO           0x0         tracks sent on the track port
 0x0014           EVENT_COUNT       RO           0x0         end-of-event words sent on the track port
 0x0018           WINDOW            RO           depth       ``WINDOW_DEPTH``
-0x001C           IDENTITY          RO           0x5A530011  bits 31:16 block code 0x5A53, bits 15:8 variant
-                                                            0x00, bits 7:0 revision 0x11
+0x001C           IDENTITY          RO           0x5A530014  bits 31:16 block code 0x5A53, bits 15:8 variant
+                                                            0x00, bits 7:0 revision 0x14
 0x1000-0x17FC    MAP               RW, table                road map word ``n`` at 0x1000 + 4n
 0x2000-0x2FFC    CONST_A           RW, table                bank A entry ``{set, step}`` at 0x2000 + 8 x entry,
                                                             bits 31:0 at +0 and bits 63:32 at +4
 0x3000-0x3FFC    CONST_B           RW, table                bank B, laid out as CONST_A
 ===============  ================  ===========  ==========  ===============================================
 
-Bits not listed read 0. STATUS bit 0 is read-only, and bits 3:1 are sticky and
-cleared by writing 1. ``idle`` is 1 when the run bit is clear, the generator is
+Bits not listed read 0. STATUS bit 0 is read-only, and bits 4:1 are sticky and
+cleared by writing 1 with ``axi_wstrb[0]`` set. ``idle`` is 1 when the run bit is clear, the generator is
 between events and no fit or end marker is in the pipeline (specification,
 section 6.5). ``hit_parity_error`` is set by a word on any hit stream, end of
 event words included, whose parity differs from its writer's event parity.
 ``road_parity_error`` is set by a ``road_end`` word whose parity differs from
-the event being screened. ``hit_overflow`` is set by each dropped hit. The
+the event being screened. ``hit_overflow`` is set by each dropped hit.
+``track_stall`` is set at each ``clk`` edge at which ``track_valid`` is 1 and
+``track_ready`` is 0, so it tells software that the track port held words back,
+which withholds credits and slows dispatch (specification, section 6.3). The
 32-bit counters wrap at 2^32, and all counters are cleared only by the core
 reset. The tables are not cleared by any reset, and their contents are
 undefined after power-up.
@@ -226,7 +230,9 @@ bank size, hit store depth, counter width or register map. The faster grade and
 the compact derivative differ from release 1.1 in timing and in the width of
 the hit store macros, which software never sees, so both read variant 0 and
 revision 0x11 (specification, sections 16 and 18). The revision counts releases, with the major release in bits
-7:4 and the minor release in bits 3:0, so release 1.1 reads 0x11. IDENTITY
+7:4 and the minor release in bits 3:0, so release 1.1 reads 0x11 and release
+1.4 reads 0x14. Releases 1.1 to 1.3 read STATUS bit 4 as 0, and software
+relies on ``track_stall`` only where the revision is 0x14 or later. IDENTITY
 does not depend on any reset. Release 1.0 has no IDENTITY register and answers
 an access to 0x001C with DECERR, so software reads 0x001C first and takes a
 DECERR as release 1.0. It compares the block code and the variant for
@@ -284,7 +290,7 @@ below.
      - The read returns the value before the change.
    * - A write to IDENTITY and a read of it waiting together
      - The write is accepted first, gets OKAY and changes nothing. The read
-       returns 0x5A530011.
+       returns the block's IDENTITY (0x5A530014 in release 1.4).
    * - Hit store write and read
      - They always use different halves. A writer writes a half only until
        it closes it, and the generator reads a half only after all five
@@ -319,6 +325,8 @@ The behaviour at the ports is as follows.
 - During a core reset ``hitL_ready``, ``road_ready`` and ``track_valid`` are
   0, and words held in the block are lost. After it, the next word on each hit
   stream and on the road port starts an event of parity 0.
+- A core reset clears the sticky STATUS bits, the counters and CONTROL to
+  the values in the register map. An AXI reset leaves them as they are.
 - During an AXI reset all AXI4-Lite readies and ``axi_bvalid`` and
   ``axi_rvalid`` are 0.
 - The AXI4-Lite side sees the core reset through a register. Its readies are 0

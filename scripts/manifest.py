@@ -35,7 +35,7 @@ def previous_checksums(path):
     found = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^.*``(\S+)``\s+[\d,]+\s+(?:\S+\s+)?([0-9a-f]{64})\s*$", line)
+            match = re.match(r"^.*``(\S+)``\s+[\d,]+\s+(?:\S.*?\s+)?([0-9a-f]{64})\s*$", line)
             if match:
                 found[match.group(1)] = match.group(2)
     if not found:

@@ -1,0 +1,114 @@
+# ============================================================================
+# zaratite_metal.toml  Sign-off of release 1.4, metal-only on release 1.1
+# ============================================================================
+
+include = "signoff/zaratite_metal.limits.toml"
+design  = "metal/design.json"
+patience = 4
+
+# aclk is clk divided by two at the source and phase aligned at the pins
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/metal/synth/zaratite.v"
+def   = "build/metal/final.def"
+gds   = "build/metal/zaratite.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen layout of release 1.1
+# ----------------------------------------------------------------------------
+# The limits keep the base layers, pins, pin order and outline of the 1.1
+# layout. The change is wiring alone, on spare cells and revision ties.
+[frozen]
+start = "build/eco/final.def"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/zaratite_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/zaratite_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan and crossings
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+modes  = ["func"]
+reason = "each reset pin is synchronized by two flip-flops in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "aresetn"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers so the pins drive the flip-flops directly"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["track_data[60]", "track_data[61]", "track_data[62]", "track_data[63]"]
+reason = "bits 63:60 of the track word are reserved and driven 0, as the interface specifies"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within it is ignored"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The block holds over 10,000 cells, so the kit's extra rules are left out as
+# at a release; the main rules run in full.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+# No cell is added, moved or resized: the change uses spare cells only.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
