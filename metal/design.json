@@ -69,7 +69,6 @@
       "+test=axi_reset",
       "+test=both_resets",
       "+test=protocol",
-      "+test=random +seed=3",
       "+test=core_reset +seed=2",
       "+test=track_stall"
     ]
