@@ -119,6 +119,7 @@ signoff: layout eco-layout fast-layout eco-views compact-layout metal-layout
 	$(MAKE) compact-final-checks || status=1; \
 	$(MAKE) metal-final-checks || status=1; \
 	$(MAKE) eco-checks_bad spares_bad fast-checks_bad eco-views-checks_bad compact-checks_bad metal-checks_bad || status=1; \
+	$(MAKE) -j4 metal-mutants || status=1; \
 	$(MAKE) run-tables || status=1; \
 	exit $$status
 

@@ -464,3 +464,80 @@ against its budgets before its first layout. The findings are listed below.
      - the derivative's worst-path table (``runs/worst_paths_compact.rst``),
        run 21 (accumulate +0.885 ns, compare +1.022 ns, read +1.089 ns)
      - passed
+
+
+6 Findings on the plan of release 1.4
+=====================================
+
+The plan of release 1.4 (specification, section 19) was reviewed against its
+budgets before the first layout, by reading the plan, the locked limits, the
+released files and records and the kit's slow Liberty. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - Cells taken from the east column, after the sketch of the floorplan,
+       stand far from the register decode and response registers. A read
+       term there puts two long wires from size-1 cells on the ``aclk`` to
+       ``clk`` read path, which keeps 1.410 ns in 1.1, and a metal-only
+       change can add no buffer.
+     - high
+     - Each cell is bound to the spare group nearest the nets that it joins
+       in the routed 1.1 layout: flip-flop, clear term and read term by the
+       decode, the set term by the track port, and only the set term
+       crossing, repeated by a spare buffer (specification, section 19.3).
+     - the timing of each new path (``doc/generated/new_paths_1_4.rst``),
+       sign-off's slack check, run 24 (STATUS read +1.899 ns, worst
+       ``aclk`` to ``clk`` +1.381 ns)
+     - passed
+   * - M2
+     - The 1.1 build applies every ``eco/*.patch`` to the copy that releases
+       1.1, 1.2 and 1.3 build from, so a 1.4 patch there changes their
+       function and the 1.4 start layout.
+     - high
+     - The 1.4 patches lie in ``metal/`` and apply to a copy of the 1.1
+       sources.
+     - ``make manifest-check``: releases 1.0, 1.1, 1.1.1, 1.2 and 1.3 rebuilt
+       to their manifests, run 24 and the release run
+     - passed
+   * - M3
+     - The spare, gating, chain-count and scan shift checks take every spare
+       as unused and the chain lengths from release 1.0, so they fail on a
+       correct 1.4 layout.
+     - medium
+     - The binding step writes the list of used spares, which the 1.4
+       checks count as logic. The chains are traced from the 1.4 database,
+       and the ungated-register table of section 19.4 holds the new
+       register.
+     - ``make metal-final-checks`` and ``make metal-checks_bad`` (a used
+       list without the flip-flop, a free spare listed as used, the chains
+       without the list, the gating check without the 1.4 table, chain 5
+       one short), run 24
+     - passed
+   * - M4
+     - A fifth level pushes CI past its aim of about 20 minutes.
+     - medium
+     - CI runs coverage and mutants once, on the 1.4 RTL, which contains
+       1.0's and 1.1's, and the bench on every level. The budget by step is
+       written down (CI budget by step, section 3).
+     - CI from a clean checkout with an empty HOME
+     - see the CI budget
+   * - M5
+     - The plan does not show that the leaf nets near the chosen groups
+       have room under the kit's limit of 8 loads for the flip-flop's clock,
+       reset and scan enable.
+     - medium
+     - The binding step takes the nearest leaf with fewer than 8 loads of
+       each tree, and the plan lists the loads before and after
+       (specification, section 19.3).
+     - sign-off's electrical check (fanout 8 at most), run 24
+     - passed

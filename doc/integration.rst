@@ -319,8 +319,10 @@ The block's sign-off leaves the checks below to the chip.
 ==================================
 
 Software identifies the block by the IDENTITY register at 0x001C (interface
-specification, section 5). Release 1.1 reads 0x5A530011, and release 1.0
-answers DECERR. The driver reads IDENTITY once after the AXI reset, before it
+specification, section 5). Release 1.1 reads 0x5A530011, release 1.4 reads
+0x5A530014, and release 1.0 answers DECERR. STATUS bit 4 ``track_stall``
+exists from revision 0x14 on, and reads 0 in every earlier release, the
+faster grade and the compact derivative included. The driver reads IDENTITY once after the AXI reset, before it
 loads the tables, and keeps the revision to choose among the features of the
 releases.
 
@@ -355,6 +357,15 @@ its ``CLK`` pin to a clock-tree leaf net near the group and its ``RESET_B`` pin
 to the block reset, and its scan pins stay tied unless a scan chain is rewired
 through it. The flip-flop then becomes a sink of the clock tree, so the fix's
 sign-off keeps ``clock_tree`` only with that flip-flop under ``except``.
+
+Release 1.4 is such a fix (specification, section 19). It uses 9 spare cells
+of four groups near the register decode and the track port, rewires the
+revision bits from 0x11 to 0x14, and puts its flip-flop into scan chain 5,
+which grows from 954 to 955 flip-flops. The list of the spares that it uses
+is written by ``metal/metal_eco.tcl`` beside the database, and the own
+checks count those spares as logic. The 1.4 views are written as release
+1.1.1's, and its abstract LEF is byte for byte that of release 1.1, so the
+chip keeps the 1.1 slot and routing above the block.
 
 
 11 Grades

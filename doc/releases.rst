@@ -258,7 +258,57 @@ The routed derivative is shown below.
    :alt: Routed compact derivative, release 1.3
 
 
-6 Closed
+6 Release 1.4 against release 1.1
+=================================
+
+Release 1.4 is the 1.1 layout with STATUS bit 4 ``track_stall`` wired on its
+spare cells and the revision bits rewired to 0x14 (specification, section
+19). Its figures are listed below against release 1.1's, each from the run
+named. The release 1.1 column takes its slacks from the worst-path table of
+run 11, its power, skew and IR drop from release 1.1's sign-off, and its
+views' agreement from release 1.1.1 (run 19), whose views it replaces as
+the standard grade's. Slacks are setup at the slow corner and hold at the
+fast corner.
+
+=====================================================  =============================================  =============================================
+Figure                                                 1.1                                            1.4 (run 24)
+=====================================================  =============================================  =============================================
+Cells added / removed / moved / resized                                                               0 / 0 / 0 / 0
+Spare cells used / left                                0 / 660                                        9 / 651, in 4 of 66 groups
+Nets rerouted                                                                                         38 (31 by the step, the rest by the router)
+Wire length                                            2,198,737 um                                   2,201,610 um
+Setup, fit lane accumulate                             +0.788 ns                                      +0.788 ns
+Setup, road warrior compare                            +1.055 ns                                      +1.055 ns
+Setup, SRAM read to capture register                   +1.330 ns                                      +1.330 ns
+Setup, core reset recovery                             +0.678 ns                                      +0.676 ns
+Setup, combination generator                           +1.992 ns                                      +1.992 ns
+Setup, ``aclk`` to ``clk`` / ``clk`` to ``aclk``       +1.410 / +5.386 ns                             +1.381 / +5.381 ns
+Setup, road / hit / track / AXI ports                  +1.277 / +2.086 / +3.661 / +5.971 ns           +1.276 / +2.085 / +3.607 / +5.971 ns
+Hold, slow / fast corner                               +0.324 / +0.126 ns                             +0.324 / +0.126 ns
+Hold, ``aclk`` to ``clk`` / track port                 +0.139 / +0.232 ns                             +0.138 / +0.232 ns
+New path, STATUS read (setup / hold)                                                                  +1.899 / +0.251 ns
+New path, STATUS clear (setup / hold)                                                                 +2.989 / +0.404 ns
+New path, set term from ``track_ready``                                                               +3.263 / +0.249 ns
+New path, flag to response bit 4                                                                      +6.078 / +0.275 ns
+New path, scan input of the flag (shift)                                                              +38.721 / +0.227 ns
+Clock skew                                             0.254 ns                                       0.260 ns
+IR drop                                                0.086%                                         0.086%
+Power, total / SRAMs / clock                           18.11 / 1.76 / 5.69 mW                         18.13 / 1.76 / 5.70 mW
+Kit's extra DRC rules                                  not run                                        862 rules, 0 markers, on base layers of 1.1
+Views against sign-off's port slacks                   1.1.1: -0.024 to +0.015 ns                     -0.025 to +0.014 ns, none optimistic
+=====================================================  =============================================  =============================================
+
+Release 1.4 keeps release 1.1's limits. The new paths keep at least
++1.899 ns of setup, so the change binds nothing. Three old paths moved: the
+worst ``aclk`` to ``clk`` path by 29 ps and the track output port by 54 ps,
+because nets on them gained a load of the change, and the core reset's
+recovery by 2 ps. The abstract LEF is release 1.1's byte for byte, and the
+pins, pin order, outline and base layers are held by sign-off's ``frozen``
+check. The extra rules' result stands for the standard grade too, since the
+base layers are 1.1's.
+
+
+7 Closed
 ========
 
 The specification, reference model, protocol models and RTL with clock
@@ -290,24 +340,25 @@ C2 and C4. Finding C3 is closed by the CI budget by step (CI Budget by Step,
 in the run records).
 
 
-7 Open items
+8 Open items
 ============
 
 No check fails, so ``tb/pending`` is empty. The items below are limits of
 what was run and weaknesses that no check fails on, each with its reason.
 
-7.1 What was not run or not checked
+8.1 What was not run or not checked
 -----------------------------------
 
 - The IR drop is fed at the block's own pins, so the chip's grid above them
   is not in the figure.
 - The kit's density rules were not run on any level, and the SRAMs are black
-  boxes to DRC and LVS. The kit's extra DRC rules were run on the compact
-  derivative only, once on run 21's GDS (``make compact-drc-extra``, 862
-  rules against the main rules' 590, 46 minutes). They left 0 markers, so no
-  broken rule pointed to a cause to look for in the released layouts.
-  Releases 1.0 to 1.2 were checked with the main rules alone, as at a
-  release.
+  boxes to DRC and LVS. The kit's extra DRC rules were run once on the
+  compact derivative's GDS (run 21, ``make compact-drc-extra``, 862 rules
+  against the main rules' 590, 46 minutes) and once on release 1.4's GDS
+  (run 24, ``make metal-drc-extra``, 51 minutes). Both left 0 markers.
+  Release 1.4's base layers are release 1.1's, so the standard grade's
+  layout has no marker under them either. Releases 1.0 and 1.2 were checked
+  with the main rules alone, as at a release.
 - Five (release 1.1) and four (release 1.2) of 22,751, and four of the
   derivative's 22,111, compare points of the RTL check rest on random
   cycles, not on a proof.
@@ -328,7 +379,22 @@ what was run and weaknesses that no check fails on, each with its reason.
   the netlists at each grade's period.
 - CI runs the derivative's bench but not its coverage and mutants, which only
   the full sign-off runs (run 21: 99.45% of lines and 97.92% of branches, 30
-  of 30 mutants and 16 of 20 control mutants caught).
+  of 30 mutants and 16 of 20 control mutants caught). CI runs coverage and
+  mutants on release 1.4 alone, whose RTL contains releases 1.0's and 1.1's,
+  and only the bench on releases 1.0, 1.1 and 1.3.
+- Release 1.4's bench compares STATUS bit 4 in every STATUS read whose
+  sampling cycle it can tell from the ports, which was every read of its
+  twelve runs. The interface specification gives the outcome of a set and a
+  clear of the bit in one cycle, but not the ``clk`` edge at which the core
+  performs an access, so the test that meets them relies on the response
+  timing that the bench measures (one edge between acceptance and
+  response). STATUS accesses that cross a core reset are not tested for
+  bit 4, and the reference model does not see the track port's ready
+  pattern, so bit 4 is checked against the bench's own model of the ports.
+- Release 1.4 runs twelve bench runs, the limit, so it runs two random
+  seeds where release 1.1 runs three. None of sign-off's 50 mutants fell on
+  the new logic, so eight mutants of it are made by ``make metal-mutants``,
+  and the 1.4 bench catches all eight.
 - The hand-off SPEF of both grades comes from the layout tool's extraction,
   whose capacitance on the clock and port nets is 5.4% and 10.1% above
   sign-off's extraction of the same layout, most of it on short nets
@@ -338,7 +404,7 @@ what was run and weaknesses that no check fails on, each with its reason.
 - The derivative's SRAM clock lead on its worst read path is 0.142 ns below
   release 1.1's, for a cause in the tree that was not looked into (run 21).
 
-7.2 Weaknesses and margins
+8.2 Weaknesses and margins
 --------------------------
 
 - The four control mutants that survive cannot be seen at the ports within
@@ -363,7 +429,11 @@ what was run and weaknesses that no check fails on, each with its reason.
   that uses one moves its clock to a tree leaf, which changes the clock
   tree, and leaves it unscanned unless a chain is rewired (specification,
   section 11.3). Four grid points in hit stores carry no spare group in each
-  grade.
+  grade. Release 1.4 used one, on a clock leaf that now has 8 loads, the
+  kit's limit, and put it in scan chain 5.
+- Release 1.4 took 29 ps from the worst ``aclk`` to ``clk`` path (+1.381 ns)
+  and 54 ps from the track output port, because nets on them gained a load
+  of the change (specification, section 19.6).
 - The flow's timing ECO after the functional ECO is kept from resizing or
   moving 1.0 cells by sign-off's goals, not by its script.
 - The faster grade's flow times scan enable against the whole functional

@@ -356,3 +356,33 @@ metal-equivalence_bad:
 	$(call equivalence_run,$(ECO_DIR)/final.v,$(METAL_DIR)/equivalence/work_1_1)
 	@test "$$(cat $(METAL_DIR)/equivalence/work_1_1/status)" = 1 \
 	    && echo "metal-equivalence_bad: the 1.1 netlist is found unequal to the 1.4 RTL, as it must be"
+
+# ----------------------------------------------------------------------------
+# Mutants of the release 1.4 logic
+# ----------------------------------------------------------------------------
+
+# Sign-off draws its mutants over the whole RTL, and none of run 24's fell on
+# the new register, so each edit of tests/cases/metal_mutants/edits.txt is
+# made to a copy of the 1.4 RTL and the 1.4 bench must fail on it.
+METAL_MUTANT_EDITS := tests/cases/metal_mutants/edits.txt
+METAL_MUTANT_DIR   := $(METAL_CHECKS)/mutants
+METAL_MUTANT_NAMES := $(shell awk '!/^\#/ && NF { print $$1 }' $(METAL_MUTANT_EDITS))
+METAL_MUTANT_LOGS  := $(addprefix $(METAL_MUTANT_DIR)/,$(addsuffix .log,$(METAL_MUTANT_NAMES)))
+
+.PHONY: metal-mutants
+
+$(METAL_MUTANT_DIR)/%.log: $(METAL_SRC)/patched $(METAL_MUTANT_EDITS)
+	@line="$$(awk '$$1 == "$*"' $(METAL_MUTANT_EDITS))"; \
+	file=$$(echo "$$line" | awk '{ print $$2 }'); run=$$(echo "$$line" | awk '{ print $$3 }'); \
+	edit=$$(echo "$$line" | sed -E 's/^[^ ]+ +[^ ]+ +[^ ]+ +//'); \
+	rm -rf $(METAL_MUTANT_DIR)/$* && mkdir -p $(METAL_MUTANT_DIR)/$* && cp -r $(METAL_SRC)/rtl $(METAL_MUTANT_DIR)/$*/; \
+	sed -i "$$edit" $(METAL_MUTANT_DIR)/$*/rtl/$$file; \
+	if cmp -s $(METAL_SRC)/rtl/$$file $(METAL_MUTANT_DIR)/$*/rtl/$$file; then echo "metal-mutants: $* changed nothing"; exit 1; fi; \
+	if $(MAKE) -s -f tb/bench.mk bench-run BENCH_THREADS=2 BENCH_DIR=$(METAL_MUTANT_DIR)/$*/bench \
+	    BENCH_RTL="$$(ls $(METAL_MUTANT_DIR)/$*/rtl/*.sv | tr '\n' ' ')" BENCH_FILES=$(METAL_SRC)/tb/zaratite_tb.sv \
+	    RUN="+test=$$run" > $@.run 2>&1; then echo "metal-mutants: $* survived +test=$$run"; exit 1; fi; \
+	grep -m1 "BENCH FAIL" $@.run > $@ || { tail -5 $@.run; echo "metal-mutants: $* stopped without a bench failure"; exit 1; }; \
+	echo "metal-mutants: $* caught by +test=$$run: $$(cut -c1-150 $@)"
+
+metal-mutants: $(METAL_MUTANT_LOGS)
+	@echo "metal-mutants: all $(words $(METAL_MUTANT_LOGS)) mutants of the 1.4 logic caught"

@@ -33,6 +33,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 21   50c4f93   compact, sign-off PASS +0.885    0        +0.052      0         0      721,910      21_compact.rst
 22   945fb12   release 1.3, tree      +0.885    0        +0.052      0         0      721,910      22_release.rst
 23   d0c99a5   release 1.3, PASS      +0.885    0        +0.052      0         0      721,910      23_release.rst
+24   6fe2259   1.4 metal, sign-off    +0.676    0        +0.126      0         0      739,682      24_metal.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -74,3 +75,7 @@ level passed sign-off, but one generated table came out with another
 verdict in its text, so the work tree was not clean and the run was
 repeated as run 23.
 Run 23 is that repeat from commit d0c99a5, with a clean work tree.
+
+Run 24 is release 1.4, the metal-only change of the 1.1 layout on its spare
+cells, with sign-off's WNS and hold. Its cell area is release 1.1's, since no
+cell was added, moved or resized.

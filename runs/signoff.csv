@@ -55,3 +55,17 @@ zaratite_fast,setup_slack_ns,0.62106
 zaratite_fast,synth_cells,25177
 zaratite_fast,timed_endpoints,39363
 zaratite_fast,wire_length_um,2.34225e+06
+zaratite_metal,bench_cycles_per_fit,7
+zaratite_metal,cell_area_um2,739682
+zaratite_metal,core_area_um2,3.38909e+06
+zaratite_metal,die_area_um2,3.4235e+06
+zaratite_metal,excepted_endpoints,3888
+zaratite_metal,exceptions,6
+zaratite_metal,hold_slack_ns,0.126109
+zaratite_metal,max_delays_ns,44.951
+zaratite_metal,period_ns,8.317
+zaratite_metal,power_mw,18.1254
+zaratite_metal,setup_slack_ns,0.676318
+zaratite_metal,synth_cells,25138
+zaratite_metal,timed_endpoints,39370
+zaratite_metal,wire_length_um,2.20161e+06

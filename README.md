@@ -18,35 +18,39 @@ standard grade (release 1.1, with its views from release 1.1.1) runs at
 and pins, which lets the chip place either grade in the same slot. The compact
 derivative (release 1.3) carries release 1.1's function on five 512x16 hit
 stores at the standard grade's clock, on an outline of its own that is 18%
-smaller. Every release passed the full sign-off run from a clean checkout,
-the last one in run 23 (commit d0c99a5, SIGNOFF PASS at all four levels).
+smaller. Release 1.4 adds STATUS bit 4 `track_stall` to the standard grade,
+wired on the spare cells of the routed 1.1 layout in the metal layers alone.
+Releases 1.0 to 1.3 passed the full sign-off run from a clean checkout, the
+last one in run 23 (commit d0c99a5, SIGNOFF PASS at all four levels), and
+release 1.4 passed its full sign-off in run 24.
 
 ## Targets and results
 
 The standard grade's figures below are from run 11 (commit 3d17b24) and the
 faster grade's from run 17 (commit da46174), which the release runs 18
 (commit 84a2aa9) and 20 (commit 1b9c0ae) reproduced byte for byte in their
-layouts. The derivative's figures are from run 21 (commit 50c4f93). A row
-that names another run takes its figures from that run.
+layouts. The derivative's figures are from run 21 (commit 50c4f93) and
+release 1.4's from run 24 (commit 6fe2259). A row that names another run
+takes its figures from that run.
 
-| target | specification | standard grade, release 1.1 | faster grade, release 1.2 | compact derivative, release 1.3 |
-|---|---|---|---|---|
-| core clock | 8.317 ns (standard), 7.561 ns (faster), setup at slow 1.08 V 125 C with 5% OCV and 250 ps | setup slack +0.678 ns (func), +13.02 ns (shift) | +0.621 ns (func), +14.39 ns (shift) | +0.885 ns (func), +15.97 ns (shift) |
-| hold | slow and fast corners, 50 ps | +0.324 ns slow, +0.126 ns fast | +0.270 ns slow, +0.098 ns fast | +0.138 ns slow, +0.052 ns fast |
-| AXI4-Lite clock | half the core clock, synchronous | 16.634 ns, met in both modes | 15.122 ns, met in both modes | 16.634 ns, met in both modes |
-| port budgets | road 65%, hits 45%, tracks 40%, AXI half period | met at both corners | met at both corners | met at both corners |
-| throughput | 7.0 cycles per fit | 7.000 | 7.000 | 7.000 |
-| fit latency | at most 20 cycles | 17 cycles on the final netlist | 17 cycles | 17 cycles |
-| fitter fanout | at most 24 sink pins | 19 on the final database | 18 | 18 |
-| outline | 3:2, 53% at RTL freeze | 2266.11 x 1510.74 um die, 53.1% at freeze, 55.3% routed | 1.1's die and pins (frozen check and abstract comparison), 55.4% routed | 2047.12 x 1364.75 um die, 53.0% at freeze, 55.8% routed, pins in 1.1's order |
-| cells | about 27,400 (corrected from 31,000), at most 55,000 | 25,149 synthesized, 39,774 placed | 25,177 synthesized, 38,936 placed | 25,042 synthesized, 36,120 placed |
-| clock gating | throughout | 114 gates, 5,304 of 6,781 registers (78.2%) | the same | the same |
-| scan | full scan | 8 chains, 6,781 flip-flops, shift simulated through every chain, 66 spare flip-flops in no chain | the same, 59 spare flip-flops | the same, 48 spare flip-flops |
-| static IR drop | within 3% per rail | 0.086% | 0.066% | 0.056% |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | the same | the same |
-| DRC, LVS | clean | 0 markers (main rules), LVS pass | 0 markers (main rules), LVS pass | 0 markers (main and extra rules), LVS pass |
-| power | | 18.11 mW on the workload (clock 5.69 mW) | 19.98 mW (clock 6.31 mW) | 17.75 mW (clock 5.36 mW) |
-| hand-off views | Liberty at both corners, agreeing with sign-off | release 1.1.1 within 24 ps of sign-off's port slacks, at most 15 ps optimistic (run 19) | within 41 ps, at most 22 ps optimistic (run 17) | within 36 ps, at most 33 ps optimistic (run 21) |
+| target | specification | standard grade, release 1.1 | faster grade, release 1.2 | compact derivative, release 1.3 | standard grade, release 1.4 |
+|---|---|---|---|---|---|
+| core clock | 8.317 ns (standard), 7.561 ns (faster), setup at slow 1.08 V 125 C with 5% OCV and 250 ps | setup slack +0.678 ns (func), +13.02 ns (shift) | +0.621 ns (func), +14.39 ns (shift) | +0.885 ns (func), +15.97 ns (shift) | +0.676 ns (func), +13.02 ns (shift) |
+| hold | slow and fast corners, 50 ps | +0.324 ns slow, +0.126 ns fast | +0.270 ns slow, +0.098 ns fast | +0.138 ns slow, +0.052 ns fast | +0.324 ns slow, +0.126 ns fast |
+| AXI4-Lite clock | half the core clock, synchronous | 16.634 ns, met in both modes | 15.122 ns, met in both modes | 16.634 ns, met in both modes | 16.634 ns, met in both modes |
+| port budgets | road 65%, hits 45%, tracks 40%, AXI half period | met at both corners | met at both corners | met at both corners | met at both corners |
+| throughput | 7.0 cycles per fit | 7.000 | 7.000 | 7.000 | 7.000 |
+| fit latency | at most 20 cycles | 17 cycles on the final netlist | 17 cycles | 17 cycles | 17 cycles |
+| fitter fanout | at most 24 sink pins | 19 on the final database | 18 | 18 | 19 |
+| outline | 3:2, 53% at RTL freeze | 2266.11 x 1510.74 um die, 53.1% at freeze, 55.3% routed | 1.1's die and pins (frozen check and abstract comparison), 55.4% routed | 2047.12 x 1364.75 um die, 53.0% at freeze, 55.8% routed, pins in 1.1's order | 1.1's die, pins, pin order and base layers (frozen check), abstract LEF byte for byte 1.1's |
+| cells | about 27,400 (corrected from 31,000), at most 55,000 | 25,149 synthesized, 39,774 placed | 25,177 synthesized, 38,936 placed | 25,042 synthesized, 36,120 placed | 25,138 synthesized, 39,774 placed (1.1's, 9 spares now used, none added) |
+| clock gating | throughout | 114 gates, 5,304 of 6,781 registers (78.2%) | the same | the same | 114 gates, 5,304 of 6,782 registers (78.2%) |
+| scan | full scan | 8 chains, 6,781 flip-flops, shift simulated through every chain, 66 spare flip-flops in no chain | the same, 59 spare flip-flops | the same, 48 spare flip-flops | 8 chains, 6,782 flip-flops (chain 5 at 955), 65 spare flip-flops in no chain |
+| static IR drop | within 3% per rail | 0.086% | 0.066% | 0.056% | 0.086% |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | the same | the same | the same |
+| DRC, LVS | clean | 0 markers (main rules), LVS pass | 0 markers (main rules), LVS pass | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass |
+| power | | 18.11 mW on the workload (clock 5.69 mW) | 19.98 mW (clock 6.31 mW) | 17.75 mW (clock 5.36 mW) | 18.13 mW (clock 5.70 mW) |
+| hand-off views | Liberty at both corners, agreeing with sign-off | release 1.1.1 within 24 ps of sign-off's port slacks, at most 15 ps optimistic (run 19) | within 41 ps, at most 22 ps optimistic (run 17) | within 36 ps, at most 33 ps optimistic (run 21) | within 25 ps, at most 14 ps optimistic (run 24) |
 
 The figures come from sign-off, except fit latency, fanout, gating and scan,
 which the own final checks give (`make eco-final-checks`,
@@ -77,18 +81,21 @@ checkout with SIGNOFF PASS in the run given.
 Closed: the specification, reference model, protocol models, RTL with clock
 gating throughout, testbench, constraints, the flow from synthesis to GDS,
 the hand-off views with their read-back check, the integration notes, the
-release sign-off runs, the functional ECO of release 1.1, the faster grade
-and the compact derivative. The full account, with the review findings that
-it closes, is in [doc/releases.rst](doc/releases.rst), section 6.
+release sign-off runs, the functional ECO of release 1.1, the faster grade,
+the compact derivative and the metal-only change of release 1.4 (run 24,
+compared with 1.1 in [doc/releases.rst](doc/releases.rst), section 6). The
+full account, with the review findings that
+it closes, is in [doc/releases.rst](doc/releases.rst), section 7.
 
 Open: no check fails, so `tb/pending` is empty. What remains are limits of
 what was run and weaknesses that no check fails on, listed in full with
-their reasons in [doc/releases.rst](doc/releases.rst), section 7. The main
+their reasons in [doc/releases.rst](doc/releases.rst), section 8. The main
 ones follow.
 
-- The kit's density rules were not run on any level, and its extra DRC rules
-  only on the compact derivative. The SRAMs are black boxes to DRC and LVS,
-  and the IR drop leaves out the chip's grid above the block.
+- The kit's density rules were not run on any level. Its extra DRC rules ran
+  on the compact derivative and on release 1.4, whose base layers are 1.1's,
+  with no marker. The SRAMs are black boxes to DRC and LVS, and the IR drop
+  leaves out the chip's grid above the block.
 - Four control mutants survive, because they cannot be seen at the ports
   within the specification.
 - The hand-off SPEF's capacitance on clock and port nets is 5.4% and 10.1%
@@ -97,6 +104,9 @@ ones follow.
   timing, DRC and LVS were not checked, and none was run on the faster grade.
 - The derivative's hold slack at the fast corner (+0.052 ns) is at the
   repair target, and CI does not run its coverage and mutants.
+- Release 1.4's bench relies on the response timing it measures to meet a
+  set and a clear of the new bit in one cycle, because the interface gives
+  their outcome but not the cycle in which the core performs an access.
 
 ## Building and testing
 
@@ -105,11 +115,12 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the reference model's tests, the sign-off command's lock and design
-checks on every level and its bench on releases 1.0, 1.1 and 1.3, the layout
-flow through detailed placement of both grades and the derivative with their
-own checks, and the early sign-off and equivalence of each placed layout. A
-clean checkout of 9a5139c with an empty HOME passed all 21 steps in 20 min
-26 s, beside release run 22. What each step runs, its time and what CI
+checks on every level, its bench on releases 1.0, 1.1, 1.3 and 1.4 and its
+coverage and mutants on release 1.4, the layout flow through detailed
+placement of both grades and the derivative with their own checks, the
+metal-only change of release 1.4 on the 1.1 database with its checks, and
+the early sign-off and equivalence of each placed layout. Its time on a
+clean checkout is given by step in the CI budget. What each step runs, its time and what CI
 leaves out are in [runs/ci_budget.rst](runs/ci_budget.rst). `make signoff`
 runs the full sign-off on every level outside CI, and the other make targets
 are listed in [doc/build.rst](doc/build.rst).
@@ -117,6 +128,6 @@ are listed in [doc/build.rst](doc/build.rst).
 The project needs the installed `signoff` command (the project's sign-off),
 the design tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
 Verilator, KLayout, rumur (for `make model`), the Python package
-`python-sat` (for the ECO's netlist patch, pinned in `requirements.txt`,
+`python-sat` (for the netlist patch of release 1.1 and the spare patch of release 1.4, pinned in `requirements.txt`,
 which the patch step installs where it is missing) and the IHP SG13G2 PDK
 under `$PDK_ROOT`.
