@@ -306,9 +306,10 @@ of releases 1.0 and 1.1 are kept in ``doc/generated/manifest.rst`` and
 The block's sign-off leaves the checks below to the chip.
 
 - DRC ran the kit's main rules only on releases 1.0 to 1.2. The kit's extra
-  rules were run once on the compact derivative and left no marker. The
-  density rules were run on no release, so the chip's full DRC, fill and
-  density checks must cover the block.
+  rules were run once on the compact derivative and once on release 1.4,
+  whose base layers are release 1.1's, and left no marker. The density rules
+  were run on no release, so the chip's full DRC, fill and density checks
+  must cover the block.
 - The SRAM macros are black boxes to the block's DRC and LVS. The chip's
   checks must take them with the kit's own views.
 - The IR drop is fed at the block's pins as ideal supplies, so the drop of the

@@ -307,6 +307,14 @@ pins, pin order, outline and base layers are held by sign-off's ``frozen``
 check. The extra rules' result stands for the standard grade too, since the
 base layers are 1.1's.
 
+The part of the core that the change touched is shown below (x = 1,350 to
+2,266 um, y = 50 to 760 um, run 24), with every net on a used spare's pins
+drawn over the cells. Constant bank B lies at the left, and the track port
+at the right edge.
+
+.. image:: layout_1_4_change.png
+   :alt: Nets of the release 1.4 change, routed
+
 
 7 Closed
 ========

@@ -386,3 +386,17 @@ $(METAL_MUTANT_DIR)/%.log: $(METAL_SRC)/patched $(METAL_MUTANT_EDITS)
 
 metal-mutants: $(METAL_MUTANT_LOGS)
 	@echo "metal-mutants: all $(words $(METAL_MUTANT_LOGS)) mutants of the 1.4 logic caught"
+
+# ----------------------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------------------
+
+# The used spares and the nets on their pins, over the part of the core that
+# holds them. The picture needs the GUI's selection, so OpenROAD runs with
+# -gui on the offscreen platform.
+.PHONY: metal-picture
+
+metal-picture: $(METAL_FINAL_DB) metal/change_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(METAL_DIR)/final.def PICTURE_USED=$(METAL_USED) \
+	    PICTURE_AREA="1350 50 2266 760" PICTURE_PNG=doc/layout_1_4_change.png \
+	    openroad -gui -exit -no_init metal/change_picture.tcl > $(METAL_DIR)/change_picture.log 2>&1
