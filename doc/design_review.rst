@@ -529,8 +529,9 @@ listed below.
      - CI runs coverage and mutants once, on the 1.4 RTL, which contains
        1.0's and 1.1's, and the bench on every level. The budget by step is
        written down (CI budget by step, section 3).
-     - CI from a clean checkout with an empty HOME
-     - see the CI budget
+     - CI from a clean checkout of 340f3eb with an empty HOME: 24 steps in
+       22 min 53 s beside a release run (CI budget by step, section 3)
+     - passed, 2 min 53 s over the aim
    * - M5
      - The plan does not show that the leaf nets near the chosen groups
        have room under the kit's limit of 8 loads for the flip-flop's clock,

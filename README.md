@@ -119,8 +119,9 @@ checks on every level, its bench on releases 1.0, 1.1, 1.3 and 1.4 and its
 coverage and mutants on release 1.4, the layout flow through detailed
 placement of both grades and the derivative with their own checks, the
 metal-only change of release 1.4 on the 1.1 database with its checks, and
-the early sign-off and equivalence of each placed layout. Its time on a
-clean checkout is given by step in the CI budget. What each step runs, its time and what CI
+the early sign-off and equivalence of each placed layout. A clean checkout
+of 340f3eb with an empty HOME passed all 24 steps in 22 min 53 s, beside
+release run 25. What each step runs, its time and what CI
 leaves out are in [runs/ci_budget.rst](runs/ci_budget.rst). `make signoff`
 runs the full sign-off on every level outside CI, and the other make targets
 are listed in [doc/build.rst](doc/build.rst).
