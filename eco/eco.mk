@@ -110,7 +110,7 @@ ECO_HANDOFF           := $(ECO_DIR)/handoff
 
 # $(call eco_stamp,INPUTS,SETTINGS)
 define eco_stamp
-	@mkdir -p $(ECO_STAMPS)
+	@mkdir -p $(@D)
 	@{ md5sum $(1); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
