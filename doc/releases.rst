@@ -411,6 +411,10 @@ what was run and weaknesses that no check fails on, each with its reason.
   as above.
 - The derivative's SRAM clock lead on its worst read path is 0.142 ns below
   release 1.1's, for a cause in the tree that was not looked into (run 21).
+- Sign-off's OpenROAD still refuses the layout tool's databases (schema
+  0.139 against 0.129), tried again with release 1.4, so the derivative's
+  ``frozen`` check starts from a database that OpenROAD writes from the 1.1
+  DEF, and release 1.4's starts from the 1.1 DEF itself.
 
 8.2 Weaknesses and margins
 --------------------------

@@ -56,6 +56,11 @@ A clean checkout of commit 340f3eb with an empty HOME passed all 24 steps in
 by step is listed below. The five levels take about 2.5 minutes more than
 the four of commit 9a5139c (20 min 26 s), since the coverage and mutants
 moved to release 1.4 and release 1.0's and 1.1's checks run the bench alone.
+A clean checkout of commit e407c7a, which changes only the folder of the ECO
+stages' stamps, passed the same 24 steps in 24 min 26 s beside the layout
+stages of release run 25. Its longest steps were ``signoff-quick-metal``
+(269 s), ``fast-place`` (329 s) and ``metal-ci-checks`` (115 s), slower than
+in the first run because they met the release run's layout stages.
 
 ================================================  =====================================================================  =======
 Step                                              What it runs                                                           Seconds

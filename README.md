@@ -120,8 +120,8 @@ coverage and mutants on release 1.4, the layout flow through detailed
 placement of both grades and the derivative with their own checks, the
 metal-only change of release 1.4 on the 1.1 database with its checks, and
 the early sign-off and equivalence of each placed layout. A clean checkout
-of 340f3eb with an empty HOME passed all 24 steps in 22 min 53 s, beside
-release run 25. What each step runs, its time and what CI
+of e407c7a with an empty HOME passed all 24 steps in 24 min 26 s, beside
+release run 25 (22 min 53 s for 340f3eb, CI budget by step). What each step runs, its time and what CI
 leaves out are in [runs/ci_budget.rst](runs/ci_budget.rst). `make signoff`
 runs the full sign-off on every level outside CI, and the other make targets
 are listed in [doc/build.rst](doc/build.rst).
