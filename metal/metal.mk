@@ -172,7 +172,9 @@ $(METAL_DIR)/new_paths_func.rpt: metal/new_paths.tcl $(METAL_FINAL_DB)
 
 metal-handoff: $(METAL_HANDOFF)/zaratite.lef
 
-metal-layout: metal-handoff $(METAL_DIR)/new_paths_func.rpt
+# Sign-off reads the 1.4 RTL and its synthesis, which the metal stage itself
+# does not need.
+metal-layout: metal-handoff $(METAL_DIR)/new_paths_func.rpt $(METAL_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Own checks of release 1.4
