@@ -27,7 +27,10 @@ release 1.1.1 passed the same release run from a clean checkout of commit
 1b9c0ae (run 20, SIGNOFF PASS at all three levels). The compact derivative
 passed the full sign-off in run 21 (commit 50c4f93) on its first layout, and
 the release run 23 from a clean checkout of commit d0c99a5 (SIGNOFF PASS at
-all four levels). The runs are listed in the run summary.
+all four levels). Release 1.4 passed the full sign-off in run 24 (commit
+6fe2259), and with the release bars in runs 25 and 26 from one clean checkout,
+in two parts around a fix of its build (commit ea2327a). The runs are listed
+in the run summary.
 
 
 1 Release runs
@@ -95,6 +98,20 @@ checkout. The releases, their runs and their views are listed below.
      - ``make compact-layout`` into ``build/compact/handoff/`` (GDS,
        abstract LEF, Liberty at both corners, netlist, SPEF, SDC by mode),
        with a manifest against 1.1 (integration notes, section 12).
+   * - 1.4
+     - ea2327a
+     - Run 24, SIGNOFF PASS with 30 checks and ``--record``, ``frozen``
+       holding the base layers, pins, pin order and outline of 1.1. Release
+       run 25 from a clean checkout signed off the four earlier levels and
+       failed release 1.4 on a missing build step. Run 26, in the same clone
+       after the fix, gave SIGNOFF PASS with 31 checks, the record compared,
+       and every own check, bad input and mutant as expected.
+     - STATUS bit 4 ``track_stall`` and IDENTITY 0x5A530014, on 9 spare cells
+       of the 1.1 layout in the metal layers alone (``metal/rtl.patch`` and
+       ``metal/tb.patch`` on the 1.1 sources).
+     - ``make metal-layout`` into ``build/metal/handoff/``, written as
+       1.1.1's, with a manifest against 1.1.1 (integration notes, section
+       10).
 
 
 2 Release 1.1 against release 1.0
@@ -411,6 +428,9 @@ what was run and weaknesses that no check fails on, each with its reason.
   as above.
 - The derivative's SRAM clock lead on its worst read path is 0.142 ns below
   release 1.1's, for a cause in the tree that was not looked into (run 21).
+- Release 1.4's release run was made in two parts from one clean clone
+  (runs 25 and 26), not as one run of all five levels after its build fix,
+  for want of the three hours that such a run takes.
 - Sign-off's OpenROAD still refuses the layout tool's databases (schema
   0.139 against 0.129), tried again with release 1.4, so the derivative's
   ``frozen`` check starts from a database that OpenROAD writes from the 1.1

@@ -34,6 +34,8 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 22   945fb12   release 1.3, tree      +0.885    0        +0.052      0         0      721,910      22_release.rst
 23   d0c99a5   release 1.3, PASS      +0.885    0        +0.052      0         0      721,910      23_release.rst
 24   6fe2259   1.4 metal, sign-off    +0.676    0        +0.126      0         0      739,682      24_metal.rst
+25   e407c7a   release run, 1.4 FAIL  +0.676    0        +0.126      0         0      739,682      25_release.rst
+26   ea2327a   release 1.4, PASS      +0.676    0        +0.126      0         0      739,682      26_release.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -79,3 +81,7 @@ Run 23 is that repeat from commit d0c99a5, with a clean work tree.
 Run 24 is release 1.4, the metal-only change of the 1.1 layout on its spare
 cells, with sign-off's WNS and hold. Its cell area is release 1.1's, since no
 cell was added, moved or resized.
+Run 25 was the release run of all five levels from a clean checkout. The
+four earlier levels passed, and release 1.4 failed sign-off because its
+layout target did not build the 1.4 RTL copy and synthesis that sign-off
+reads. Run 26 ran release 1.4's part again in the same clone after the fix.
