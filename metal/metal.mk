@@ -319,6 +319,14 @@ metal-checks_bad: metal-layout $(METAL_CHAINS)
 metal-drc-extra: metal-layout
 	signoff run signoff/zaratite_metal_extra_rules.toml --only drc --out $(SIGNOFF_DIR)/metal_extra_rules
 
+# Sign-off's drc with the kit's density rules on, once, on the same GDS. The
+# block has no fill, so it measures what the chip's fill must bring; it runs
+# by hand and outside CI.
+.PHONY: metal-drc-density
+
+metal-drc-density: metal-layout
+	signoff run signoff/zaratite_metal_density.toml --only drc --out $(SIGNOFF_DIR)/metal_density
+
 # ----------------------------------------------------------------------------
 # Continuous integration of release 1.4
 # ----------------------------------------------------------------------------
