@@ -307,9 +307,13 @@ The block's sign-off leaves the checks below to the chip.
 
 - DRC ran the kit's main rules only on releases 1.0 to 1.2. The kit's extra
   rules were run once on the compact derivative and once on release 1.4,
-  whose base layers are release 1.1's, and left no marker. The density rules
-  were run on no release, so the chip's full DRC, fill and density checks
-  must cover the block.
+  whose base layers are release 1.1's, and left no marker. The block carries
+  no fill. The density rules, run once on release 1.4's GDS (run 27), find
+  every layer but GatPoly under its minimum global density (Metal5 at 10.0%
+  against 35%, TopMetal2 at 0%) and Metal1 to Metal5 under 25% in 2 to 15
+  of the 15 windows of 800 x 800 um, with none over a maximum. The chip's
+  fill must bring them up, and its full DRC and density checks must cover
+  the block.
 - The SRAM macros are black boxes to the block's DRC and LVS. The chip's
   checks must take them with the kit's own views.
 - The IR drop is fed at the block's pins as ideal supplies, so the drop of the

@@ -376,8 +376,14 @@ what was run and weaknesses that no check fails on, each with its reason.
 
 - The IR drop is fed at the block's own pins, so the chip's grid above them
   is not in the figure.
-- The kit's density rules were not run on any level, and the SRAMs are black
-  boxes to DRC and LVS. The kit's extra DRC rules were run once on the
+- The block carries no fill. The kit's density rules were run once, on
+  release 1.4's GDS (run 27, ``make metal-drc-density``, 58 minutes): every
+  layer but GatPoly is under its minimum global density (Activ 33.96%
+  against 35%, Metal1 26.32%, Metal2 to Metal5 10.00% to 19.09% against
+  35%, TopMetal1 6.35% and TopMetal2 0% against 25%), Metal1 to Metal5 are
+  under 25% in 2 to 15 of the 15 windows of 800 x 800 um, and no layer is
+  over a maximum. The chip's fill must bring them up (integration notes,
+  section 9). The SRAMs are black boxes to DRC and LVS. The kit's extra DRC rules were run once on the
   compact derivative's GDS (run 21, ``make compact-drc-extra``, 862 rules
   against the main rules' 590, 46 minutes) and once on release 1.4's GDS
   (run 24, ``make metal-drc-extra``, 51 minutes). Both left 0 markers.
@@ -432,7 +438,9 @@ what was run and weaknesses that no check fails on, each with its reason.
   (runs 25 and 26), not as one run of all five levels after its build fix,
   for want of the three hours that such a run takes.
 - Sign-off's OpenROAD still refuses the layout tool's databases (schema
-  0.139 against 0.129), tried again with release 1.4, so the derivative's
+  0.139 against 0.129), tried again with release 1.4 and once more with
+  sign-off 1.6d, whose ``frozen`` check stopped on the same message when
+  started from ``build/eco/final.odb``, so the derivative's
   ``frozen`` check starts from a database that OpenROAD writes from the 1.1
   DEF, and release 1.4's starts from the 1.1 DEF itself.
 

@@ -36,6 +36,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 24   6fe2259   1.4 metal, sign-off    +0.676    0        +0.126      0         0      739,682      24_metal.rst
 25   e407c7a   release run, 1.4 FAIL  +0.676    0        +0.126      0         0      739,682      25_release.rst
 26   ea2327a   release 1.4, PASS      +0.676    0        +0.126      0         0      739,682      26_release.rst
+27   e0350f4   1.4 density rules      n/a       n/a      n/a         n/a       62     739,682      27_density.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -85,3 +86,6 @@ Run 25 was the release run of all five levels from a clean checkout. The
 four earlier levels passed, and release 1.4 failed sign-off because its
 layout target did not build the 1.4 RTL copy and synthesis that sign-off
 reads. Run 26 ran release 1.4's part again in the same clone after the fix.
+Run 27 ran the kit's density rules once on release 1.4's GDS, which has no
+fill; its DRC column counts their markers, since every layer but GatPoly is
+under its minimum density until the chip's fill.

@@ -94,10 +94,12 @@ what was run and weaknesses that no check fails on, listed in full with
 their reasons in [doc/releases.rst](doc/releases.rst), section 8. The main
 ones follow.
 
-- The kit's density rules were not run on any level. Its extra DRC rules ran
-  on the compact derivative and on release 1.4, whose base layers are 1.1's,
-  with no marker. The SRAMs are black boxes to DRC and LVS, and the IR drop
-  leaves out the chip's grid above the block.
+- The block carries no fill, so the kit's density rules, run once on
+  release 1.4 ([run 27](runs/27_density.rst)), find every layer but GatPoly
+  under its minimum density; the chip's fill must bring them up. The extra
+  DRC rules ran on the compact derivative and on release 1.4, whose base
+  layers are 1.1's, with no marker. The SRAMs are black boxes to DRC and
+  LVS, and the IR drop leaves out the chip's grid above the block.
 - Four control mutants survive, because they cannot be seen at the ports
   within the specification.
 - The hand-off SPEF's capacitance on clock and port nets is 5.4% and 10.1%
