@@ -143,24 +143,63 @@ test: ci
 # The flow goes through scan stitching and detailed placement, which take
 # seconds more than global placement, so the floorplan and scan check can
 # hold the stitched chains and the placed design.
-CI_STEPS := model-test cases-check signoff-quick signoff-quick-eco place check_flow check_floorplan check_fanout \
-            fit_latency check_gating_synth signoff-early equivalence \
-            signoff-quick-fast fast-place fast-ci-checks signoff-early-fast eco-views-ci \
-            signoff-quick-compact compact-place compact-ci-checks signoff-early-compact \
-            signoff-quick-metal metal-ci-checks signoff-early-metal
+#
+# CI runs in two lanes after the copies of the patched sources are made. The
+# bench lane runs sign-off's lock, design and bench checks of every level,
+# which read the RTL and bench copies alone; the layout lane runs the flow,
+# the metal stage and their checks. The bench lane's make is told that the
+# source copies are up to date (-o), so that it never evaluates a stamp that
+# the layout lane may be writing at the same moment.
+CI_SERIAL_STEPS := model-test cases-check ci-sources
+CI_BENCH_STEPS  := signoff-quick signoff-quick-eco signoff-quick-fast signoff-quick-compact signoff-quick-metal
+CI_LAYOUT_STEPS := place check_flow check_floorplan check_fanout \
+                   fit_latency check_gating_synth signoff-early equivalence \
+                   fast-place fast-ci-checks signoff-early-fast eco-views-ci \
+                   compact-place compact-ci-checks signoff-early-compact \
+                   metal-ci-checks signoff-early-metal
+CI_STEPS        := $(CI_SERIAL_STEPS) $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS)
+CI_SOURCES      := $(ECO_SRC)/patched $(COMPACT_SRC)/patched $(METAL_SRC)/patched
+CI_LOG_DIR      := build/ci
+
+.PHONY: ci-sources
+ci-sources: $(CI_SOURCES)
 
 check_gating_synth: $(NETLIST)
 	$(MAKE) check_gating GATING_NETLIST=$(NETLIST)
 
-# The steps run in order, each timed for the CI budget by step, and the first
-# that fails stops the run, so reaching the end means all passed.
+# Each step is timed for the CI budget by step. In each lane the first step
+# that fails stops that lane; the run fails if either lane failed, and only
+# after both have ended, so that no step is left running.
 ci:
-	@for step in $(CI_STEPS); do \
+	@mkdir -p $(CI_LOG_DIR)
+	@for step in $(CI_SERIAL_STEPS); do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
 	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
 	done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	@rm -f $(CI_LOG_DIR)/bench.status; \
+	( lane_start=$$(date +%s); \
+	  for step in $(CI_BENCH_STEPS); do \
+	      start=$$(date +%s); \
+	      $(MAKE) --no-print-directory $(addprefix -o ,$(CI_SOURCES)) $$step \
+	          || { echo "ci: $$step failed"; echo 1 > $(CI_LOG_DIR)/bench.status; exit 1; }; \
+	      echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	  echo "ci: bench lane passed in $$(( $$(date +%s) - lane_start )) s"; \
+	  echo 0 > $(CI_LOG_DIR)/bench.status ) > $(CI_LOG_DIR)/bench.log 2>&1 & \
+	bench=$$!; \
+	layout=0; lane_start=$$(date +%s); \
+	for step in $(CI_LAYOUT_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; layout=1; break; }; \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ $$layout -eq 0 ] && echo "ci: layout lane passed in $$(( $$(date +%s) - lane_start )) s"; \
+	wait $$bench; \
+	echo "ci: bench lane's log follows"; cat $(CI_LOG_DIR)/bench.log; \
+	bench_status=$$(cat $(CI_LOG_DIR)/bench.status 2>/dev/null || echo 1); \
+	if [ $$layout -ne 0 ] || [ "$$bench_status" != 0 ]; then echo "ci: failed"; exit 1; fi; \
+	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Committed pictures of the routed and the placed block
