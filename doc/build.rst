@@ -23,8 +23,9 @@ The targets below build the layouts and their hand-off views.
    * - ``make``
      - Rebuilds every result from committed files: release 1.0 to GDS and
        its views, the ECO of release 1.1 and its views, the views of release
-       1.1.1, the faster grade and its views, and the compact derivative and
-       its views.
+       1.1.1, the faster grade and its views, the compact derivative and
+       its views, and release 1.4 and its views, with each release's own
+       final checks and manifest.
    * - ``make layout``, ``make handoff``
      - Release 1.0 to GDS and its views in ``build/flow/handoff/``.
    * - ``make eco-layout``
@@ -39,6 +40,10 @@ The targets below build the layouts and their hand-off views.
    * - ``make compact-layout``
      - The compact derivative (release 1.3) to GDS and its views in
        ``build/compact/handoff/``.
+   * - ``make metal-layout``
+     - Release 1.4, the metal-only change on the 1.1 database: the 1.4 RTL
+       copy and its synthesis, the spare patch, the binding and routing of
+       the changed nets, GDS and views in ``build/metal/handoff/``.
    * - ``make fast-baseline``
      - Release 1.1's layout timed at 7.561 ns (run 13).
    * - ``make revision-trial``
@@ -61,11 +66,12 @@ the targets below.
    * - ``make signoff``
      - Builds all of the releases and runs the full sign-off command on each
        layout (``signoff/zaratite.toml``, ``signoff/zaratite_eco.toml``,
-       ``signoff/zaratite_fast.toml``, ``signoff/zaratite_compact.toml``),
-       the own checks on each final database and set of views and the bad
-       inputs of the own checks. It writes the generated tables of the
-       documents again from releases 1.1, 1.1.1, 1.2 and 1.3. A release run
-       adds ``SIGNOFF_FLAGS=--release``.
+       ``signoff/zaratite_fast.toml``, ``signoff/zaratite_compact.toml``,
+       ``signoff/zaratite_metal.toml``), the own checks on each final
+       database and set of views, the bad inputs of the own checks and the
+       mutants of release 1.4's new logic. It writes the generated tables of
+       the documents again from releases 1.1, 1.1.1, 1.2, 1.3 and 1.4. A
+       release run adds ``SIGNOFF_FLAGS=--release``.
    * - ``make final-checks``, ``make eco-final-checks``
      - Fanout, latency, floorplan, reset, scan shift, clock gating and view
        read-back checks on each release's final database.
@@ -97,6 +103,19 @@ the targets below.
    * - ``make compact-drc-extra``
      - Sign-off's drc with the kit's extra rules on the derivative's GDS
        (outside CI, over an hour).
+   * - ``make metal-final-checks``, ``make metal-checks_bad``
+     - Release 1.4's own checks: latency, fanout, floorplan and scan with
+       the used spares counted as logic, gating with the new register, scan shift through every chain traced from the 1.4 netlist,
+       reset, ties and spares with the used list, view read-back and
+       agreement, worst paths, abstract against 1.1. The second target runs
+       their bad inputs.
+   * - ``make metal-mutants``
+     - The eight mutants of release 1.4's new logic, each run on the test of
+       the 1.4 bench that it names, which must fail on every one.
+   * - ``make metal-drc-extra``, ``make metal-drc-density``
+     - Sign-off's drc on release 1.4's GDS with the kit's extra rules (run
+       24) and with its density rules (run 27), each in its own output
+       folder (outside CI, about an hour each).
 
 
 3 Tables, manifests and pictures

@@ -527,11 +527,14 @@ listed below.
      - A fifth level pushes CI past its aim of about 20 minutes.
      - medium
      - CI runs coverage and mutants once, on the 1.4 RTL, which contains
-       1.0's and 1.1's, and the bench on every level. The budget by step is
-       written down (CI budget by step, section 3).
+       1.0's and 1.1's, and the bench on every level. The bench checks run
+       in a lane beside the layout steps. The budget by step is written
+       down (CI budget by step, section 3).
      - CI from a clean checkout of 340f3eb with an empty HOME: 24 steps in
-       22 min 53 s beside a release run (CI budget by step, section 3)
-     - passed, 2 min 53 s over the aim
+       22 min 53 s beside a release run, in one lane; of a5e4432, in two
+       lanes: 25 steps in 13 min 53 s beside release run 28 (CI budget by
+       step, section 3)
+     - passed, within the aim since a5e4432
    * - M5
      - The plan does not show that the leaf nets near the chosen groups
        have room under the kit's limit of 8 loads for the flip-flop's clock,

@@ -51,38 +51,43 @@ them:
 3 Budget
 ========
 
-A clean checkout of commit 340f3eb with an empty HOME passed all 24 steps in
-22 min 53 s, beside the release run 25, which shared the 15 cores. Its time
-by step is listed below. The five levels take about 2.5 minutes more than
-the four of commit 9a5139c (20 min 26 s), since the coverage and mutants
-moved to release 1.4 and release 1.0's and 1.1's checks run the bench alone.
-A clean checkout of commit e407c7a, which changes only the folder of the ECO
-stages' stamps, passed the same 24 steps in 24 min 26 s beside the layout
-stages of release run 25. Its longest steps were ``signoff-quick-metal``
-(269 s), ``fast-place`` (329 s) and ``metal-ci-checks`` (115 s), slower than
-in the first run because they met the release run's layout stages.
+CI runs in two lanes once the reference model's tests, the generated cases
+and the patched source copies of releases 1.1, 1.3 and 1.4 are done. The
+bench lane runs sign-off's lock, design and bench checks of the five levels,
+which read the source copies alone; the layout lane runs the flow, the
+metal stage and their checks. The bench lane's make holds the source copies
+as up to date, so it never evaluates a content stamp that the layout lane
+may be writing, and a failure in either lane fails the run once both have
+ended (shown with a missing step in each lane before the change landed).
 
-================================================  =====================================================================  =======
-Step                                              What it runs                                                           Seconds
-================================================  =====================================================================  =======
-``model-test``, ``cases-check``                   reference model's tests, generated cases                               6
-``signoff-quick``                                 release 1.0: lock, design, bench                                       63
-``signoff-quick-eco``                             release 1.1: the same checks                                           54
-``place`` and its checks                          release 1.0 through detailed placement, with the flow, floorplan,      88
-                                                  fanout, latency and gating checks
-``signoff-early``, ``equivalence``                release 1.0's early sign-off and equivalence                           88
-``signoff-quick-fast``                            release 1.2: lock and design                                           4
-``fast-place``                                    releases 1.0 and 1.1 to their views (for the pins), the faster grade   384
-                                                  through detailed placement
-``fast-ci-checks``, ``signoff-early-fast``        the faster grade's checks, equivalence and early sign-off              94
-``eco-views-ci``                                  release 1.1.1's views, their manifest and the SPEF comparison's cases  50
-``signoff-quick-compact``                         release 1.3: lock, design, bench                                       43
-``compact-place``                                 the derivative through detailed placement, and the 1.1 database for    66
-                                                  its pin order
-``compact-ci-checks``, ``signoff-early-compact``  the derivative's checks, equivalence and early sign-off                79
-``signoff-quick-metal``                           release 1.4: lock, design, bench, coverage, mutants                    187
-``metal-ci-checks``                               release 1.4's synthesis and metal stage on the 1.1 database, its       90
-                                                  spare, floorplan and chain checks, equivalence with the 1.4 RTL
-``signoff-early-metal``                           release 1.4's early sign-off on the changed layout                     77
-Total                                             24 steps                                                               1,373
-================================================  =====================================================================  =======
+A clean checkout of commit a5e4432 with an empty HOME passed all 25 steps
+in 13 min 53 s (833 s), beside the last own checks of release run 28. The
+bench lane took 349 s and the layout lane 826 s, so the layout lane sets
+the time. The same steps in one lane had taken 21 min 20 s (1,280 s) at
+commit 55d0ecb, and 24 min 58 s at commit 4ef2ac2 beside release run 28's
+sign-off.
+
+======================  ================================================  =====================================================================  =======
+Lane                    Step                                              What it runs                                                           Seconds
+======================  ================================================  =====================================================================  =======
+first                   ``model-test``, ``cases-check``, ``ci-sources``   reference model's tests, generated cases, the patched source copies   7
+bench                   ``signoff-quick``                                 release 1.0: lock, design, bench                                       51
+bench                   ``signoff-quick-eco``                             release 1.1: the same checks                                           56
+bench                   ``signoff-quick-fast``                            release 1.2: lock and design                                           4
+bench                   ``signoff-quick-compact``                         release 1.3: lock, design, bench                                       48
+bench                   ``signoff-quick-metal``                           release 1.4: lock, design, bench, coverage, mutants                    190
+layout                  ``place`` and its checks                          release 1.0 through detailed placement, with the flow, floorplan,      91
+                                                                          fanout, latency and gating checks
+layout                  ``signoff-early``, ``equivalence``                release 1.0's early sign-off and equivalence                           70
+layout                  ``fast-place``                                    releases 1.0 and 1.1 to their views (for the pins), the faster grade   278
+                                                                          through detailed placement
+layout                  ``fast-ci-checks``, ``signoff-early-fast``        the faster grade's checks, equivalence and early sign-off              61
+layout                  ``eco-views-ci``                                  release 1.1.1's views, their manifest and the SPEF comparison's cases  35
+layout                  ``compact-place``                                 the derivative through detailed placement, and the 1.1 database for    54
+                                                                          its pin order
+layout                  ``compact-ci-checks``, ``signoff-early-compact``  the derivative's checks, equivalence and early sign-off              75
+layout                  ``metal-ci-checks``                               release 1.4's synthesis and metal stage on the 1.1 database, its       92
+                                                                          spare, floorplan and chain checks, equivalence with the 1.4 RTL
+layout                  ``signoff-early-metal``                           release 1.4's early sign-off on the changed layout                     70
+Total                   25 steps                                          bench lane 349 s, layout lane 826 s, wall time                         833
+======================  ================================================  =====================================================================  =======

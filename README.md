@@ -125,9 +125,10 @@ checks on every level, its bench on releases 1.0, 1.1, 1.3 and 1.4 and its
 coverage and mutants on release 1.4, the layout flow through detailed
 placement of both grades and the derivative with their own checks, the
 metal-only change of release 1.4 on the 1.1 database with its checks, and
-the early sign-off and equivalence of each placed layout. A clean checkout
-of e407c7a with an empty HOME passed all 24 steps in 24 min 26 s, beside
-release run 25 (22 min 53 s for 340f3eb, CI budget by step). What each step runs, its time and what CI
+the early sign-off and equivalence of each placed layout, in two lanes
+after the source copies: the bench checks beside the layout steps. A clean
+checkout of a5e4432 with an empty HOME passed all 25 steps in 13 min 53 s,
+beside the last own checks of release run 28. What each step runs, its time and what CI
 leaves out are in [runs/ci_budget.rst](runs/ci_budget.rst). `make signoff`
 runs the full sign-off on every level outside CI, and the other make targets
 are listed in [doc/build.rst](doc/build.rst).
