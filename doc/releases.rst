@@ -28,9 +28,10 @@ release 1.1.1 passed the same release run from a clean checkout of commit
 passed the full sign-off in run 21 (commit 50c4f93) on its first layout, and
 the release run 23 from a clean checkout of commit d0c99a5 (SIGNOFF PASS at
 all four levels). Release 1.4 passed the full sign-off in run 24 (commit
-6fe2259), and with the release bars in runs 25 and 26 from one clean checkout,
-in two parts around a fix of its build (commit ea2327a). The runs are listed
-in the run summary.
+6fe2259), and the release run 28 of all five levels from a clean checkout of
+commit 55d0ecb (SIGNOFF PASS at all five levels), after runs 25 and 26 had
+found two build faults, fixed in commits e407c7a and ea2327a. The runs are
+listed in the run summary.
 
 
 1 Release runs
@@ -99,13 +100,13 @@ checkout. The releases, their runs and their views are listed below.
        abstract LEF, Liberty at both corners, netlist, SPEF, SDC by mode),
        with a manifest against 1.1 (integration notes, section 12).
    * - 1.4
-     - ea2327a
-     - Run 24, SIGNOFF PASS with 30 checks and ``--record``, ``frozen``
-       holding the base layers, pins, pin order and outline of 1.1. Release
-       run 25 from a clean checkout signed off the four earlier levels and
-       failed release 1.4 on a missing build step. Run 26, in the same clone
-       after the fix, gave SIGNOFF PASS with 31 checks, the record compared,
-       and every own check, bad input and mutant as expected.
+     - 55d0ecb
+     - Run 28, SIGNOFF PASS for all five levels, every own check, bad input
+       and mutant as expected, the record compared, work tree clean. Run 24
+       was the full sign-off with ``--record``, SIGNOFF PASS with 30 checks,
+       ``frozen`` holding the base layers, pins, pin order and outline of
+       1.1. Release run 25 failed release 1.4 on a missing build step, and
+       run 26 passed it in the same clone after the fix.
      - STATUS bit 4 ``track_stall`` and IDENTITY 0x5A530014, on 9 spare cells
        of the 1.1 layout in the metal layers alone (``metal/rtl.patch`` and
        ``metal/tb.patch`` on the 1.1 sources).
@@ -434,9 +435,6 @@ what was run and weaknesses that no check fails on, each with its reason.
   as above.
 - The derivative's SRAM clock lead on its worst read path is 0.142 ns below
   release 1.1's, for a cause in the tree that was not looked into (run 21).
-- Release 1.4's release run was made in two parts from one clean clone
-  (runs 25 and 26), not as one run of all five levels after its build fix,
-  for want of the three hours that such a run takes.
 - Sign-off's OpenROAD still refuses the layout tool's databases (schema
   0.139 against 0.129), tried again with release 1.4 and once more with
   sign-off 1.6d, whose ``frozen`` check stopped on the same message when

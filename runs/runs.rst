@@ -37,6 +37,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 25   e407c7a   release run, 1.4 FAIL  +0.676    0        +0.126      0         0      739,682      25_release.rst
 26   ea2327a   release 1.4, PASS      +0.676    0        +0.126      0         0      739,682      26_release.rst
 27   e0350f4   1.4 density rules      n/a       n/a      n/a         n/a       62     739,682      27_density.rst
+28   55d0ecb   release 1.4, PASS      +0.676    0        +0.126      0         0      739,682      28_release.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -89,3 +90,6 @@ reads. Run 26 ran release 1.4's part again in the same clone after the fix.
 Run 27 ran the kit's density rules once on release 1.4's GDS, which has no
 fill; its DRC column counts their markers, since every layer but GatPoly is
 under its minimum density until the chip's fill.
+Run 28 is the release run of all five levels from one clean checkout of
+commit 55d0ecb, with both build fixes in place; every level passed and the
+work tree stayed clean.

@@ -22,8 +22,9 @@ smaller. Release 1.4 adds STATUS bit 4 `track_stall` to the standard grade,
 wired on the spare cells of the routed 1.1 layout in the metal layers alone.
 Releases 1.0 to 1.3 passed the full sign-off run from a clean checkout, the
 last one in run 23 (commit d0c99a5, SIGNOFF PASS at all four levels).
-Release 1.4 passed its full sign-off in run 24, and with the release bars in
-runs 25 and 26 from one clean checkout, in two parts around a build fix.
+Release 1.4 passed its full sign-off in run 24, and the release run of all
+five levels from a clean checkout in run 28 (commit 55d0ecb, SIGNOFF PASS at
+all five levels).
 
 ## Targets and results
 
@@ -31,8 +32,10 @@ The standard grade's figures below are from run 11 (commit 3d17b24) and the
 faster grade's from run 17 (commit da46174), which the release runs 18
 (commit 84a2aa9) and 20 (commit 1b9c0ae) reproduced byte for byte in their
 layouts. The derivative's figures are from run 21 (commit 50c4f93) and
-release 1.4's from run 24 (commit 6fe2259). A row that names another run
-takes its figures from that run.
+release 1.4's from run 24 (commit 6fe2259). The release run 28 (commit
+55d0ecb) rebuilt all five layouts from a clean checkout to the same final
+DEF checksums. A row that names another run takes its figures from that
+run.
 
 | target | specification | standard grade, release 1.1 | faster grade, release 1.2 | compact derivative, release 1.3 | standard grade, release 1.4 |
 |---|---|---|---|---|---|
@@ -76,7 +79,7 @@ checkout with SIGNOFF PASS in the run given.
 | 1.1.1 | 1b9c0ae | run 20, at three levels ([record](runs/20_release.rst)), views measured in run 19 ([record](runs/19_standard_views.rst)) | the standard grade's Liberty views, SPEF and SDC written again, layout unchanged | `make eco-views` |
 | 1.2 | 84a2aa9 | run 18, at three levels, `frozen` passing for 1.1 and 1.2 ([record](runs/18_release.rst)) | the faster grade at 7.561 ns, a new layout of the 1.1 RTL with the 1.1 pins and outline | `make fast-layout` |
 | 1.3 | d0c99a5 | run 23, at four levels, work tree clean ([record](runs/23_release.rst)), after run 21 ([record](runs/21_compact.rst)) | the compact derivative, with five two-port 512x16 hit stores on its own outline | `make compact-layout` |
-| 1.4 | ea2327a | runs 25 and 26: four levels in run 25 ([record](runs/25_release.rst)), release 1.4 after a build fix in run 26 ([record](runs/26_release.rst)), first signed off in run 24 ([record](runs/24_metal.rst)) | STATUS bit 4 `track_stall` and IDENTITY 0x5A530014, on 9 spare cells of the 1.1 layout in the metal layers alone | `make metal-layout` |
+| 1.4 | 55d0ecb | run 28, at five levels, work tree clean ([record](runs/28_release.rst)), after run 24 ([record](runs/24_metal.rst)) and the build fixes of runs 25 and 26 | STATUS bit 4 `track_stall` and IDENTITY 0x5A530014, on 9 spare cells of the 1.1 layout in the metal layers alone | `make metal-layout` |
 
 ## What is closed and what is open
 
@@ -108,8 +111,6 @@ ones follow.
   timing, DRC and LVS were not checked, and none was run on the faster grade.
 - The derivative's hold slack at the fast corner (+0.052 ns) is at the
   repair target, and CI does not run its coverage and mutants.
-- Release 1.4's release run was made in two parts around a build fix (runs
-  25 and 26), not yet as one run of all five levels.
 - Release 1.4's bench relies on the response timing it measures to meet a
   set and a clear of the new bit in one cycle, because the interface gives
   their outcome but not the cycle in which the core performs an access.
