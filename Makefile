@@ -46,7 +46,8 @@ SIGNOFF_DIR        := build/signoff
 
 all: cases-check model-test bench-all bench-alt place layout_picture layout manifest final-checks \
      eco-layout eco-manifest eco-final-checks fast-layout fast-manifest fast-final-checks eco-views eco-views-manifest \
-     compact-layout compact-manifest compact-final-checks metal-layout metal-manifest metal-final-checks
+     compact-layout compact-manifest compact-final-checks metal-layout metal-manifest metal-final-checks \
+     metal-unit-test metal-unit-test_bad
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -145,13 +146,15 @@ test: ci
 # hold the stitched chains and the placed design.
 #
 # CI runs in two lanes after the copies of the patched sources are made. The
-# bench lane runs sign-off's lock, design and bench checks of every level,
-# which read the RTL and bench copies alone; the layout lane runs the flow,
+# bench lane runs sign-off's lock, design and bench checks of every level and
+# the cycle-exact test of release 1.4's register unit with its mutants, which
+# read the RTL and bench copies alone; the layout lane runs the flow,
 # the metal stage and their checks. The bench lane's make is told that the
 # source copies are up to date (-o), so that it never evaluates a stamp that
 # the layout lane may be writing at the same moment.
 CI_SERIAL_STEPS := model-test cases-check ci-sources
-CI_BENCH_STEPS  := signoff-quick signoff-quick-eco signoff-quick-fast signoff-quick-compact signoff-quick-metal
+CI_BENCH_STEPS  := signoff-quick signoff-quick-eco signoff-quick-fast signoff-quick-compact signoff-quick-metal \
+                   metal-unit-test metal-unit-test_bad
 CI_LAYOUT_STEPS := place check_flow check_floorplan check_fanout \
                    fit_latency check_gating_synth signoff-early equivalence \
                    fast-place fast-ci-checks signoff-early-fast eco-views-ci \

@@ -112,6 +112,11 @@ the targets below.
    * - ``make metal-mutants``
      - The eight mutants of release 1.4's new logic, each run on the test of
        the 1.4 bench that it names, which must fail on every one.
+   * - ``make metal-unit-test``, ``make metal-unit-test_bad``
+     - The cycle-exact test of release 1.4's register unit: STATUS bit 4's
+       set, hold, clear by bit and strobe, core reset, and a set from two
+       edges before to two after a clear. The second target makes it fail
+       on five mutants of the unit.
    * - ``make metal-drc-extra``, ``make metal-drc-density``
      - Sign-off's drc on release 1.4's GDS with the kit's extra rules (run
        24) and with its density rules (run 27), each in its own output

@@ -420,7 +420,12 @@ what was run and weaknesses that no check fails on, each with its reason.
   clear of the bit in one cycle, but not the ``clk`` edge at which the core
   performs an access, so the test that meets them relies on the response
   timing that the bench measures (one edge between acceptance and
-  response). STATUS accesses that cross a core reset are not tested for
+  response). ``make metal-unit-test`` drives the 1.4 register unit alone
+  and meets the set and the clear at edges that it chooses, from two edges
+  before to two after (22 checks; ``make metal-unit-test_bad`` makes it
+  fail on five mutants of the unit), and sign-off's ``equiv`` holds the
+  final netlist to that RTL; the unit test reads the unit's ports, not the
+  block's. STATUS accesses that cross a core reset are not tested for
   bit 4, and the reference model does not see the track port's ready
   pattern, so bit 4 is checked against the bench's own model of the ports.
 - Release 1.4 runs twelve bench runs, the limit, so it runs two random

@@ -398,6 +398,57 @@ metal-mutants: $(METAL_MUTANT_LOGS)
 	@echo "metal-mutants: all $(words $(METAL_MUTANT_LOGS)) mutants of the 1.4 logic caught"
 
 # ----------------------------------------------------------------------------
+# Cycle-exact test of the register unit
+# ----------------------------------------------------------------------------
+
+# The block's bench meets a set and a clear of STATUS bit 4 in one cycle by
+# the response timing that it measures. metal/track_stall_unit_tb.sv drives
+# the 1.4 register unit alone, with the clear and the set at edges that it
+# chooses, and must pass on the 1.4 RTL. Its bad inputs are the mutants of
+# tests/cases/metal_mutants/edits.txt in the register unit that change bit
+# 4's set, clear, reset or read; each must make it fail.
+METAL_UNIT_DIR     := $(METAL_CHECKS)/unit
+METAL_UNIT_BENCH   := metal/track_stall_unit_tb.sv
+METAL_UNIT_MUTANTS := set_loses clear_bit clear_strobe reset_kept read_zero
+METAL_UNIT_CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+METAL_UNIT_BUILD    = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                      -Wno-MULTIDRIVEN -DFUNCTIONAL -DUNIT_DELAY= --top-module track_stall_unit_tb -j 2 \
+                      $(METAL_UNIT_BENCH) $(METAL_SRC)/rtl/clock_gate.sv $(METAL_SRC)/rtl/revision_tie.sv \
+                      $(METAL_UNIT_CELLS)/sg13g2_udp.v $(METAL_UNIT_CELLS)/sg13g2_stdcell.v
+
+.PHONY: metal-unit-test metal-unit-test_bad
+
+metal-unit-test: $(METAL_SRC)/patched $(METAL_UNIT_BENCH)
+	@rm -rf $(METAL_UNIT_DIR)/good && mkdir -p $(METAL_UNIT_DIR)/good
+	@$(METAL_UNIT_BUILD) $(METAL_SRC)/rtl/config_registers.sv -Mdir $(METAL_UNIT_DIR)/good/obj \
+	    > $(METAL_UNIT_DIR)/good/build.log 2>&1 || { tail -20 $(METAL_UNIT_DIR)/good/build.log; exit 1; }
+	@$(METAL_UNIT_DIR)/good/obj/Vtrack_stall_unit_tb > $(METAL_UNIT_DIR)/good/run.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q "^UNIT PASS" $(METAL_UNIT_DIR)/good/run.log; then \
+	    tail -5 $(METAL_UNIT_DIR)/good/run.log; echo "metal-unit-test: failed on the 1.4 RTL"; exit 1; fi; \
+	echo "metal-unit-test: $$(grep -m1 '^UNIT PASS' $(METAL_UNIT_DIR)/good/run.log) on the 1.4 register unit"
+
+metal-unit-test_bad: $(METAL_SRC)/patched $(METAL_UNIT_BENCH) $(METAL_MUTANT_EDITS)
+	@for mutant in $(METAL_UNIT_MUTANTS); do \
+	    dir=$(METAL_UNIT_DIR)/$$mutant; rm -rf $$dir && mkdir -p $$dir; \
+	    line="$$(awk -v name=$$mutant '$$1 == name' $(METAL_MUTANT_EDITS))"; \
+	    [ "$$(echo "$$line" | awk '{ print $$2 }')" = config_registers.sv ] \
+	        || { echo "metal-unit-test_bad: $$mutant is not an edit of config_registers.sv"; exit 1; }; \
+	    edit=$$(echo "$$line" | sed -E 's/^[^ ]+ +[^ ]+ +[^ ]+ +//'); \
+	    cp $(METAL_SRC)/rtl/config_registers.sv $$dir/config_registers.sv; \
+	    sed -i "$$edit" $$dir/config_registers.sv; \
+	    if cmp -s $(METAL_SRC)/rtl/config_registers.sv $$dir/config_registers.sv; then \
+	        echo "metal-unit-test_bad: $$mutant changed nothing"; exit 1; fi; \
+	    $(METAL_UNIT_BUILD) $$dir/config_registers.sv -Mdir $$dir/obj > $$dir/build.log 2>&1 \
+	        || { tail -20 $$dir/build.log; echo "metal-unit-test_bad: $$mutant did not build"; exit 1; }; \
+	    if $$dir/obj/Vtrack_stall_unit_tb > $$dir/run.log 2>&1; then \
+	        echo "metal-unit-test_bad: $$mutant survived"; exit 1; fi; \
+	    grep -m1 "^UNIT FAIL" $$dir/run.log > /dev/null \
+	        || { tail -5 $$dir/run.log; echo "metal-unit-test_bad: $$mutant stopped without a unit failure"; exit 1; }; \
+	    echo "metal-unit-test_bad: $$mutant caught: $$(grep -m1 '^UNIT FAIL' $$dir/run.log | cut -c1-120)"; \
+	done
+	@echo "metal-unit-test_bad: all $(words $(METAL_UNIT_MUTANTS)) mutants of the register unit caught"
+
+# ----------------------------------------------------------------------------
 # Picture of the change
 # ----------------------------------------------------------------------------
 

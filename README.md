@@ -113,7 +113,9 @@ ones follow.
   repair target, and CI does not run its coverage and mutants.
 - Release 1.4's bench relies on the response timing it measures to meet a
   set and a clear of the new bit in one cycle, because the interface gives
-  their outcome but not the cycle in which the core performs an access.
+  their outcome but not the cycle in which the core performs an access. A
+  cycle-exact test of the register unit alone (`make metal-unit-test`)
+  meets them at edges that it chooses.
 
 ## Building and testing
 
