@@ -531,9 +531,8 @@ listed below.
        in a lane beside the layout steps. The budget by step is written
        down (CI budget by step, section 3).
      - CI from a clean checkout of 340f3eb with an empty HOME: 24 steps in
-       22 min 53 s beside a release run, in one lane; of a5e4432, in two
-       lanes: 25 steps in 13 min 53 s beside release run 28 (CI budget by
-       step, section 3)
+       22 min 53 s beside a release run, in one lane; of f6ac2d7, in two
+       lanes: 27 steps in 16 min 18 s alone (CI budget by step, section 3)
      - passed, within the aim since a5e4432
    * - M5
      - The plan does not show that the leaf nets near the chosen groups

@@ -9,7 +9,8 @@ design checks on all five levels, its bench on releases 1.0, 1.1, 1.3 and
 through detailed placement of both grades and the derivative with the
 floorplan, fanout, flow, latency and clock gating checks, the metal-only
 change of release 1.4 on the 1.1 database with its spare, chain and
-equivalence checks, the sign-off command's early check on each placed or
+equivalence checks, the cycle-exact test of release 1.4's register unit
+with its mutants, the sign-off command's early check on each placed or
 changed layout, and the equivalence of each stitched netlist with its RTL.
 The faster grade's and the derivative's placements take their pins from
 release 1.1's abstract, so CI builds releases 1.0 and 1.1 on the way, and
@@ -53,41 +54,48 @@ them:
 
 CI runs in two lanes once the reference model's tests, the generated cases
 and the patched source copies of releases 1.1, 1.3 and 1.4 are done. The
-bench lane runs sign-off's lock, design and bench checks of the five levels,
-which read the source copies alone; the layout lane runs the flow, the
-metal stage and their checks. The bench lane's make holds the source copies
-as up to date, so it never evaluates a content stamp that the layout lane
-may be writing, and a failure in either lane fails the run once both have
-ended (shown with a missing step in each lane before the change landed).
+bench lane runs sign-off's lock, design and bench checks of the five
+levels and the unit test of release 1.4, which read the source copies
+alone; the layout lane runs the flow, the metal stage and their checks. The
+bench lane's make holds the source copies as up to date, so it never
+evaluates a content stamp that the layout lane may be writing, and a
+failure in either lane fails the run once both have ended (shown with a
+missing step in each lane before the change landed).
 
-A clean checkout of commit a5e4432 with an empty HOME passed all 25 steps
-in 13 min 53 s (833 s), beside the last own checks of release run 28. The
-bench lane took 349 s and the layout lane 826 s, so the layout lane sets
-the time. The same steps in one lane had taken 21 min 20 s (1,280 s) at
-commit 55d0ecb, and 24 min 58 s at commit 4ef2ac2 beside release run 28's
-sign-off.
+A clean checkout of commit f6ac2d7 with an empty HOME, alone on the
+machine, passed all 27 steps in 16 min 18 s (978 s). The bench lane took
+470 s and the layout lane 975 s, so the layout lane sets the time; the
+faster grade's placement, which builds releases 1.0 and 1.1 to their views
+on the way, is 40% of it. Earlier runs of the two lanes: commit a5e4432,
+25 steps in 13 min 53 s beside the last own checks of release run 28, and
+commit 8bdb8e9, 25 steps in 17 min 36 s beside a few short simulator
+builds, whose faster grade's
+placement took 395 s against 278 s at a5e4432. The same steps in one lane
+had taken 21 min 20 s (1,280 s) at commit 55d0ecb, and 24 min 58 s at
+commit 4ef2ac2 beside release run 28's sign-off.
 
 ======================  ================================================  =====================================================================  =======
 Lane                    Step                                              What it runs                                                           Seconds
 ======================  ================================================  =====================================================================  =======
-first                   ``model-test``, ``cases-check``, ``ci-sources``   reference model's tests, generated cases, the patched source copies   7
-bench                   ``signoff-quick``                                 release 1.0: lock, design, bench                                       51
-bench                   ``signoff-quick-eco``                             release 1.1: the same checks                                           56
+first                   ``model-test``, ``cases-check``, ``ci-sources``   reference model's tests, generated cases, the patched source copies   3
+bench                   ``signoff-quick``                                 release 1.0: lock, design, bench                                       50
+bench                   ``signoff-quick-eco``                             release 1.1: the same checks                                           61
 bench                   ``signoff-quick-fast``                            release 1.2: lock and design                                           4
-bench                   ``signoff-quick-compact``                         release 1.3: lock, design, bench                                       48
-bench                   ``signoff-quick-metal``                           release 1.4: lock, design, bench, coverage, mutants                    190
-layout                  ``place`` and its checks                          release 1.0 through detailed placement, with the flow, floorplan,      91
+bench                   ``signoff-quick-compact``                         release 1.3: lock, design, bench                                       57
+bench                   ``signoff-quick-metal``                           release 1.4: lock, design, bench, coverage, mutants                    211
+bench                   ``metal-unit-test``, ``metal-unit-test_bad``      release 1.4's register unit, cycle by cycle, and its five mutants      87
+layout                  ``place`` and its checks                          release 1.0 through detailed placement, with the flow, floorplan,      90
                                                                           fanout, latency and gating checks
-layout                  ``signoff-early``, ``equivalence``                release 1.0's early sign-off and equivalence                           70
-layout                  ``fast-place``                                    releases 1.0 and 1.1 to their views (for the pins), the faster grade   278
+layout                  ``signoff-early``, ``equivalence``                release 1.0's early sign-off and equivalence                           77
+layout                  ``fast-place``                                    releases 1.0 and 1.1 to their views (for the pins), the faster grade   386
                                                                           through detailed placement
-layout                  ``fast-ci-checks``, ``signoff-early-fast``        the faster grade's checks, equivalence and early sign-off              61
-layout                  ``eco-views-ci``                                  release 1.1.1's views, their manifest and the SPEF comparison's cases  35
-layout                  ``compact-place``                                 the derivative through detailed placement, and the 1.1 database for    54
+layout                  ``fast-ci-checks``, ``signoff-early-fast``        the faster grade's checks, equivalence and early sign-off              88
+layout                  ``eco-views-ci``                                  release 1.1.1's views, their manifest and the SPEF comparison's cases  43
+layout                  ``compact-place``                                 the derivative through detailed placement, and the 1.1 database for    66
                                                                           its pin order
-layout                  ``compact-ci-checks``, ``signoff-early-compact``  the derivative's checks, equivalence and early sign-off              75
-layout                  ``metal-ci-checks``                               release 1.4's synthesis and metal stage on the 1.1 database, its       92
+layout                  ``compact-ci-checks``, ``signoff-early-compact``  the derivative's checks, equivalence and early sign-off              72
+layout                  ``metal-ci-checks``                               release 1.4's synthesis and metal stage on the 1.1 database, its       85
                                                                           spare, floorplan and chain checks, equivalence with the 1.4 RTL
-layout                  ``signoff-early-metal``                           release 1.4's early sign-off on the changed layout                     70
-Total                   25 steps                                          bench lane 349 s, layout lane 826 s, wall time                         833
+layout                  ``signoff-early-metal``                           release 1.4's early sign-off on the changed layout                     68
+Total                   27 steps                                          bench lane 470 s, layout lane 975 s, wall time                         978
 ======================  ================================================  =====================================================================  =======

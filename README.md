@@ -130,8 +130,8 @@ placement of both grades and the derivative with their own checks, the
 metal-only change of release 1.4 on the 1.1 database with its checks, and
 the early sign-off and equivalence of each placed layout, in two lanes
 after the source copies: the bench checks beside the layout steps. A clean
-checkout of a5e4432 with an empty HOME passed all 25 steps in 13 min 53 s,
-beside the last own checks of release run 28. What each step runs, its time and what CI
+checkout of f6ac2d7 with an empty HOME passed all 27 steps in 16 min 18 s.
+What each step runs, its time and what CI
 leaves out are in [runs/ci_budget.rst](runs/ci_budget.rst). `make signoff`
 runs the full sign-off on every level outside CI, and the other make targets
 are listed in [doc/build.rst](doc/build.rst).
