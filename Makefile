@@ -28,6 +28,10 @@ include fast/fast.mk
 include eco/eco_views.mk
 include compact/compact.mk
 include metal/metal.mk
+include low_power/source.mk
+-include low_power/low_power.mk
+-include low_power/verify.mk
+-include scripts/power.mk
 
 .DEFAULT_GOAL := all
 
