@@ -11,13 +11,15 @@ GATING_DIR     ?= build/checks/check_gating
 GATING_SPARES  ?=
 GATING_USED    ?=
 GATING_SECTION ?=
+GATING_TABLE   ?=
 GATING_CASES   := tests/cases/gating_bad
 
 check_gating: $(GATING_NETLIST) scripts/check_gating.py
 	@mkdir -p $(GATING_DIR)
 	python3 scripts/check_gating.py $(GATING_NETLIST) --spec $(GATING_SPEC) --report $(GATING_DIR)/check_gating.rst \
 	    $(if $(GATING_SPARES),--spares '$(GATING_SPARES)') $(if $(GATING_USED),--used-spares $(GATING_USED)) \
-	    $(if $(GATING_SECTION),--also-section '$(GATING_SECTION)')
+	    $(if $(GATING_SECTION),--also-section '$(GATING_SECTION)') \
+	    $(if $(GATING_TABLE),--section '$(GATING_TABLE)')
 
 # $(call gating_case,NAME,NETLIST,SPEC,STATUS,MESSAGE): the check must end
 # with STATUS and print MESSAGE

@@ -480,6 +480,8 @@ def main():
     parser.add_argument("--spares", help="name pattern of spare flip-flops, whose clock is tied")
     parser.add_argument("--used-spares", help="list of the spares that a metal-only change uses, which are logic")
     parser.add_argument("--also-section", help="title of a section whose table of ungated registers comes first")
+    parser.add_argument("--section", default=SECTION_TITLE,
+                        help="title of the section whose table of ungated registers is read in place of section 8.2's")
     arguments = parser.parse_args()
 
     errors = []
@@ -498,7 +500,7 @@ def main():
     # Without a table every ungated group is reported, which gives the
     # table's rows.
     try:
-        entries = read_table(arguments.spec)
+        entries = read_table(arguments.spec, arguments.section)
         if arguments.also_section:
             entries = read_table(arguments.spec, arguments.also_section) + entries
     except CheckError as error:
