@@ -98,6 +98,20 @@ def check_pairs(design, masters, pins, bits, findings):
     return len(pairs)
 
 
+def revision_read(design, pins):
+    """The value that the readers take from the tie pairs: 1 for a bit whose
+    reader hangs on the tie-high."""
+    value = 0
+    for name, component in design["components"].items():
+        match = PAIR_NAME.match(name)
+        if not match or match.group(3) != "high":
+            continue
+        net = pins.get((name, TIE_OUTPUTS.get(component["master"], "L_HI")))
+        if net and any(instance != name for instance, _ in design["nets"][net]["connections"]):
+            value |= 1 << int(match.group(2))
+    return value
+
+
 def read_used(path):
     """Names in the first column of the binding step's list of used spares."""
     if not path:
@@ -208,6 +222,8 @@ def main():
     parser.add_argument("--table", help="reStructuredText table of the spare groups to write")
     parser.add_argument("--run", default="this run", help="run that the table names")
     parser.add_argument("--used", help="list of the spares that a metal-only change uses")
+    parser.add_argument("--revision", type=lambda text: int(text, 0),
+                        help="revision that the tie pairs must give, such as 0x15")
     args = parser.parse_args()
 
     masters = {}
@@ -228,6 +244,11 @@ def main():
         findings.add("%d spare groups, expected %d" % (groups, args.groups))
     for name in sorted(used - set(design["components"])):
         findings.add("used spare %s is not in the layout" % name)
+    if args.revision is not None:
+        revision = revision_read(design, pins)
+        print("check_eco_cells: the tie pairs give revision 0x%02X" % revision)
+        if revision != args.revision:
+            findings.add("the tie pairs give revision 0x%02X, expected 0x%02X" % (revision, args.revision))
 
     print("check_eco_cells: %d revision tie pairs, %d spare groups, %d spare cells, %.1f um2"
           % (pairs, groups, cells, area) + (", %d of them used" % len(used) if args.used else ""))
