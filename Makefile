@@ -29,9 +29,10 @@ include eco/eco_views.mk
 include compact/compact.mk
 include metal/metal.mk
 include low_power/source.mk
--include low_power/low_power.mk
--include low_power/verify.mk
--include scripts/power.mk
+include low_power/low_power.mk
+include low_power/verify.mk
+include scripts/power.mk
+include scripts/power_estimate.mk
 
 .DEFAULT_GOAL := all
 
@@ -40,6 +41,7 @@ ECO_SIGNOFF_CONFIG := signoff/zaratite_eco.toml
 FAST_SIGNOFF_CONFIG := signoff/zaratite_fast.toml
 COMPACT_SIGNOFF_CONFIG := signoff/zaratite_compact.toml
 METAL_SIGNOFF_CONFIG := signoff/zaratite_metal.toml
+LOW_POWER_SIGNOFF_CONFIG := signoff/zaratite_low_power.toml
 SIGNOFF_DIR        := build/signoff
 
 .PHONY: all test ci cases cases-check model-test signoff-quick signoff-quick-eco signoff-early signoff final-checks run-tables check_gating_synth
@@ -51,7 +53,8 @@ SIGNOFF_DIR        := build/signoff
 all: cases-check model-test bench-all bench-alt place layout_picture layout manifest final-checks \
      eco-layout eco-manifest eco-final-checks fast-layout fast-manifest fast-final-checks eco-views eco-views-manifest \
      compact-layout compact-manifest compact-final-checks metal-layout metal-manifest metal-final-checks \
-     metal-unit-test metal-unit-test_bad
+     metal-unit-test metal-unit-test_bad low-power-layout low-power-manifest low-power-final-checks \
+     low-power-port-trace low-power-held-set-test
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -111,19 +114,24 @@ final-checks: $(FINAL_DB)
 # --release for a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: layout eco-layout fast-layout eco-views compact-layout metal-layout
+signoff: layout eco-layout fast-layout eco-views compact-layout metal-layout low-power-layout
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; \
 	status=$$?; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
 	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF) || status=1; \
 	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF) || status=1; \
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF) || status=1; \
+	signoff run $(LOW_POWER_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(LOW_POWER_SIGNOFF) || status=1; \
 	$(MAKE) final-checks || status=1; \
 	$(MAKE) eco-final-checks || status=1; \
 	$(MAKE) fast-final-checks || status=1; \
 	$(MAKE) compact-final-checks || status=1; \
 	$(MAKE) metal-final-checks || status=1; \
+	$(MAKE) low-power-final-checks || status=1; \
+	$(MAKE) low-power-port-trace low-power-held-set-test low-power-bank-reads || status=1; \
 	$(MAKE) eco-checks_bad spares_bad fast-checks_bad eco-views-checks_bad compact-checks_bad metal-checks_bad || status=1; \
+	$(MAKE) low-power-checks_bad low-power-port-trace_bad low-power-held-set-test_bad low-power-activity_bad \
+	    low-power-bank-reads_bad || status=1; \
 	$(MAKE) -j4 metal-mutants || status=1; \
 	$(MAKE) run-tables || status=1; \
 	exit $$status
@@ -138,6 +146,7 @@ run-tables:
 	$(MAKE) eco-views-tables
 	$(MAKE) compact-tables
 	$(MAKE) metal-tables
+	$(MAKE) low-power-tables
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -158,14 +167,16 @@ test: ci
 # the layout lane may be writing at the same moment.
 CI_SERIAL_STEPS := model-test cases-check ci-sources
 CI_BENCH_STEPS  := signoff-quick signoff-quick-eco signoff-quick-fast signoff-quick-compact signoff-quick-metal \
-                   metal-unit-test metal-unit-test_bad
+                   metal-unit-test metal-unit-test_bad signoff-quick-low-power low-power-port-trace-short \
+                   low-power-held-set-test
 CI_LAYOUT_STEPS := place check_flow check_floorplan check_fanout \
                    fit_latency check_gating_synth signoff-early equivalence \
                    fast-place fast-ci-checks signoff-early-fast eco-views-ci \
                    compact-place compact-ci-checks signoff-early-compact \
-                   metal-ci-checks signoff-early-metal
+                   metal-ci-checks signoff-early-metal \
+                   low-power-place low-power-ci-checks signoff-early-low-power
 CI_STEPS        := $(CI_SERIAL_STEPS) $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS)
-CI_SOURCES      := $(ECO_SRC)/patched $(COMPACT_SRC)/patched $(METAL_SRC)/patched
+CI_SOURCES      := $(ECO_SRC)/patched $(COMPACT_SRC)/patched $(METAL_SRC)/patched $(LOW_POWER_SRC)/patched
 CI_LOG_DIR      := build/ci
 
 .PHONY: ci-sources

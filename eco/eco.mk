@@ -210,7 +210,7 @@ eco-final-checks: eco-layout
 	$(MAKE) eco-views-checks
 
 # The views of every release must still be the ones that its manifest lists.
-manifest-check: handoff eco-handoff fast-layout eco-views compact-layout metal-layout scripts/manifest.py
+manifest-check: handoff eco-handoff fast-layout eco-views compact-layout metal-layout low-power-layout scripts/manifest.py
 	@mkdir -p $(ECO_CHECKS)
 	@python3 scripts/manifest.py --dir $(HANDOFF_DIR) --out $(ECO_CHECKS)/manifest_1_0.rst --run "$(RUN_NAME)"
 	@diff $(MANIFEST) $(ECO_CHECKS)/manifest_1_0.rst \
@@ -225,6 +225,7 @@ manifest-check: handoff eco-handoff fast-layout eco-views compact-layout metal-l
 	@$(MAKE) --no-print-directory eco-views-manifest-check
 	@$(MAKE) --no-print-directory compact-manifest-check
 	@$(MAKE) --no-print-directory metal-manifest-check
+	@$(MAKE) --no-print-directory low-power-manifest-check
 
 # Release 1.1's manifest says which views changed from 1.0.
 eco-manifest: eco-handoff handoff scripts/manifest.py

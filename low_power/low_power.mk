@@ -69,7 +69,7 @@ low-power-picture: low-power-layout flow/final_picture.tcl
 # The run that the tables of release 1.5 name, and its sign-off folder. The
 # view agreement and the worst paths read the parasitics and slacks of a
 # sign-off run on the same layout, by default the whole one.
-LOW_POWER_RUN_NAME ?= run 29
+LOW_POWER_RUN_NAME ?= run 30
 LOW_POWER_SIGNOFF  ?= build/signoff/low_power
 LOW_POWER_CHECKS   := build/checks/low_power
 LOW_POWER_MANIFEST := doc/generated/manifest_1_5.rst
@@ -292,3 +292,19 @@ low-power-checks_bad: low-power-layout
 	@grep -m1 "differ from" $(LOW_POWER_CHECKS_BAD)/manifest.log
 	$(LOW_POWER_MAKE) equivalence_bad $(LOW_POWER_EQUIVALENCE)
 	@echo "low-power-checks_bad: the narrow lane regions, the moved row, the bad floorplan, the moved and swapped pins, the wider outline, the extra spare group and the 1.4 revision, section 8.2's table, the fanout and latency limits, the short chain, the cut reset, the optimistic view, the bad views of the read-back, the changed manifest and the cut netlist were refused"
+
+# ----------------------------------------------------------------------------
+# Tables of the documents
+# ----------------------------------------------------------------------------
+
+.PHONY: low-power-tables
+
+# Release 1.5's tables, from its sign-off run
+low-power-tables: low-power-manifest
+	python3 eco/check_eco_cells.py --def $(LOW_POWER_DIR)/final.def --groups $(LOW_POWER_SPARE_GROUPS) \
+	    --revision $(LOW_POWER_REVISION) --table doc/generated/spare_groups_1_5.rst --run "$(LOW_POWER_RUN_NAME)"
+	$(MAKE) worst-paths $(LOW_POWER_WORST_PATHS) WORST_PATHS_DIR=$(LOW_POWER_CHECKS)/worst_paths \
+	    WORST_PATHS_RST=runs/worst_paths_1_5.rst
+	$(MAKE) view-agreement $(LOW_POWER_AGREEMENT) AGREEMENT_TABLE=doc/generated/view_agreement_1_5.rst
+	$(MAKE) check_views $(LOW_POWER_READBACK) VIEWS_TABLE=doc/generated/liberty_timing_1_5.rst
+	$(MAKE) power-tables

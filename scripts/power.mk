@@ -212,3 +212,16 @@ low-power-bank-reads_bad: $(BANK_DIR)/probe_low_power.log $(BANK_DIR)/probe_meta
 	    echo "low-power-bank-reads_bad: a log without BENCH PASS passed"; exit 1; fi
 	@grep -m1 "did not end in BENCH PASS" $(BANK_DIR)/bad_verdict.log
 	@echo "low-power-bank-reads_bad: both bad inputs were refused"
+
+# ----------------------------------------------------------------------------
+# Tables of the specification
+# ----------------------------------------------------------------------------
+# Release 1.4's breakdown while fitting is the baseline of section 20.2 and
+# release 1.5's, from its sign-off run, the result of section 20.6.
+.PHONY: power-tables
+
+power-tables: $(POWER_DIR)/breakdown_1_4.rst scripts/power_breakdown.py
+	$(POWER_BREAKDOWN) --run "run 29, release 1.4 while fitting" --power $(call power_table_run,1_4) \
+	    --netlist $(call power_table_netlist,1_4) --output doc/generated/power_1_4.rst --command "make power-tables"
+	$(POWER_BREAKDOWN) --run "$(LOW_POWER_RUN_NAME), release 1.5 while fitting" --power $(LOW_POWER_SIGNOFF) \
+	    --netlist $(LOW_POWER_DIR)/final.v --output doc/generated/power_1_5.rst --command "make power-tables"
