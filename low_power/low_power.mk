@@ -69,7 +69,7 @@ low-power-picture: low-power-layout flow/final_picture.tcl
 # The run that the tables of release 1.5 name, and its sign-off folder. The
 # view agreement and the worst paths read the parasitics and slacks of a
 # sign-off run on the same layout, by default the whole one.
-LOW_POWER_RUN_NAME ?= run 30
+LOW_POWER_RUN_NAME ?= run 31
 LOW_POWER_SIGNOFF  ?= build/signoff/low_power
 LOW_POWER_CHECKS   := build/checks/low_power
 LOW_POWER_MANIFEST := doc/generated/manifest_1_5.rst

@@ -38,6 +38,9 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 26   ea2327a   release 1.4, PASS      +0.676    0        +0.126      0         0      739,682      26_release.rst
 27   e0350f4   1.4 density rules      n/a       n/a      n/a         n/a       62     739,682      27_density.rst
 28   55d0ecb   release 1.4, PASS      +0.676    0        +0.126      0         0      739,682      28_release.rst
+29   a738d27   power while fitting    n/a       n/a      n/a         n/a       n/a    739,682      29_power_windows.rst
+30   ed3fa69   release 1.5, PASS      +0.826    0        +0.116      0         0      817,200      30_low_power.rst
+31   8e9edc9   release 1.5, PASS      +0.656    0        +0.109      0         0      807,831      31_low_power_tree.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -93,3 +96,7 @@ under its minimum density until the chip's fill.
 Run 28 is the release run of all five levels from one clean checkout of
 commit 55d0ecb, with both build fixes in place; every level passed and the
 work tree stayed clean.
+Run 29 ran sign-off's power check alone over the workload's fitting window
+on releases 1.0, 1.2, 1.3 and 1.4, and over the table load on 1.4; its area
+is release 1.4's. Runs 30 and 31 are the full sign-off of release 1.5's
+level, run 31 with the clock tree step.

@@ -55,6 +55,20 @@ zaratite_fast,setup_slack_ns,0.62106
 zaratite_fast,synth_cells,25177
 zaratite_fast,timed_endpoints,39363
 zaratite_fast,wire_length_um,2.34225e+06
+zaratite_low_power,bench_cycles_per_fit,7
+zaratite_low_power,cell_area_um2,807831
+zaratite_low_power,core_area_um2,3.38909e+06
+zaratite_low_power,die_area_um2,3.4235e+06
+zaratite_low_power,excepted_endpoints,4100
+zaratite_low_power,exceptions,6
+zaratite_low_power,hold_slack_ns,0.108942
+zaratite_low_power,max_delays_ns,44.951
+zaratite_low_power,period_ns,8.317
+zaratite_low_power,power_mw,21.3766
+zaratite_low_power,setup_slack_ns,0.656391
+zaratite_low_power,synth_cells,26860
+zaratite_low_power,timed_endpoints,43710
+zaratite_low_power,wire_length_um,2.40978e+06
 zaratite_metal,bench_cycles_per_fit,7
 zaratite_metal,cell_area_um2,739682
 zaratite_metal,core_area_um2,3.38909e+06
