@@ -44,6 +44,11 @@ The targets below build the layouts and their hand-off views.
      - Release 1.4, the metal-only change on the 1.1 database: the 1.4 RTL
        copy and its synthesis, the spare patch, the binding and routing of
        the changed nets, GDS and views in ``build/metal/handoff/``.
+   * - ``make low-power-layout``
+     - Release 1.5: the 1.5 RTL copy (release 1.4's sources with
+       ``low_power/rtl.patch``), its synthesis and a new layout in the 1.1
+       outline with the 1.1 macro places and pins, GDS and views in
+       ``build/low_power/handoff/``.
    * - ``make fast-baseline``
      - Release 1.1's layout timed at 7.561 ns (run 13).
    * - ``make revision-trial``
@@ -67,11 +72,13 @@ the targets below.
      - Builds all of the releases and runs the full sign-off command on each
        layout (``signoff/zaratite.toml``, ``signoff/zaratite_eco.toml``,
        ``signoff/zaratite_fast.toml``, ``signoff/zaratite_compact.toml``,
-       ``signoff/zaratite_metal.toml``), the own checks on each final
-       database and set of views, the bad inputs of the own checks and the
-       mutants of release 1.4's new logic. It writes the generated tables of
-       the documents again from releases 1.1, 1.1.1, 1.2, 1.3 and 1.4. A
-       release run adds ``SIGNOFF_FLAGS=--release``.
+       ``signoff/zaratite_metal.toml``, ``signoff/zaratite_low_power.toml``),
+       the own checks on each final database and set of views, release 1.5's
+       port-trace comparison, held-set test and bank-read check, the bad
+       inputs of the own checks and the mutants of release 1.4's new logic.
+       It writes the generated tables of the documents again from releases
+       1.1, 1.1.1, 1.2, 1.3, 1.4 and 1.5. A release run adds
+       ``SIGNOFF_FLAGS=--release``.
    * - ``make final-checks``, ``make eco-final-checks``
      - Fanout, latency, floorplan, reset, scan shift, clock gating and view
        read-back checks on each release's final database.
@@ -121,6 +128,33 @@ the targets below.
      - Sign-off's drc on release 1.4's GDS with the kit's extra rules (run
        24) and with its density rules (run 27), each in its own output
        folder (outside CI, about an hour each).
+
+   * - ``make low-power-final-checks``, ``make low-power-checks_bad``
+     - Release 1.5's own checks on its routed database: latency, fanout,
+       floorplan and scan, reset X check, scan shift through every chain,
+       gating against its own table (specification, section 20.4), ties and
+       spares, view read-back and agreement, worst paths, abstract against
+       1.1. The second target runs each check on its bad inputs.
+   * - ``make low-power-port-trace``, ``make low-power-port-trace-short``,
+       ``make low-power-port-trace_bad``
+     - Every bench run (or two short ones, for CI) on the 1.4 and the 1.5
+       RTL, with every output port compared in every ``clk`` cycle, IDENTITY's
+       read data aside. The third target must see it fail on a gate enable
+       one cycle late and on six damaged traces.
+   * - ``make low-power-held-set-test``, ``make low-power-held-set-test_bad``,
+       ``make low-power-activity_bad``
+     - The directed test of a held set rewritten while idle and of a core
+       reset swept across a held set's fill, on both RTLs, and its two
+       invalidation mutants. The last target makes the activity monitor fail
+       on five mutants that only waste power.
+   * - ``make low-power-bank-reads``, ``make low-power-bank-reads_bad``
+     - Release 1.5's power while fitting with the constant banks charged for
+       their counted reads, against the goal of 29.4 mW.
+   * - ``make power-windows``, ``make power-breakdown``,
+       ``make power-estimate``
+     - Sign-off's power check over the fitting and table-load windows of the
+       released layouts (run 29), the breakdown by unit and kind, and the
+       flow's own estimate at a placement or clock tree stage.
 
 
 3 Tables, manifests and pictures

@@ -544,3 +544,118 @@ listed below.
        (specification, section 19.3).
      - sign-off's electrical check (fanout 8 at most), run 24
      - passed
+
+
+7 Findings on the plan of release 1.5
+=====================================
+
+The plan of release 1.5 (specification, section 20) was reviewed against its
+budgets before the first layout. The findings are listed below, with those
+that the runs found afterwards (P7 and P8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The floorplan script derives the bank gap from the largest lane's
+       area. The held registers (about 8,800 um2 on a lane of about 22,900
+       um2) would widen it by about 150 um, move both banks and every track
+       pin, and fail the locked ``pins`` keep.
+     - high
+     - Release 1.5 has a floorplan script of its own, which takes the macro
+       places from the 1.1 layout and the pins from the 1.1 abstract. The
+       lane regions are a third of the bank wide inside the 1.1 gap
+       (specification, section 20.5).
+     - sign-off's ``frozen`` check (pins, pin order, outline) and the
+       abstract's pins against 1.1's (``make low-power-final-checks``), runs
+       30 and 31
+     - passed
+   * - P2
+     - A goal on the whole-run figure would be met by power saved while the
+       tables load, not while the block works, and the tree already
+       clusters at the kit's fanout limit.
+     - high
+     - The goal holds over the fitting window. The constant reads are the
+       first lever, and each lever is judged by the breakdown before and
+       after it (specification, sections 20.2 and 20.6).
+     - sign-off's power check over the window, runs 29, 30 and 31
+     - passed
+   * - P3
+     - The map's capture register also serves AXI table reads. Gated on the
+       generator's lookup valid, it would return the last screened word
+       (the ``axi`` run reads map entries 0 and 511).
+     - high
+     - Each capture register is gated on its own macro's read enable,
+       registered one cycle.
+     - the ``axi`` run of the bench and the port-trace comparison with
+       release 1.4 (``make low-power-port-trace``)
+     - passed
+   * - P4
+     - A held set survives a table rewrite made while idle, and a core
+       reset, and no case of the locked bench reaches either.
+     - high
+     - Any bank write and the core reset clear ``held_valid``.
+     - ``make low-power-held-set-test`` on releases 1.4 and 1.5, and its
+       two mutants, each caught (``make low-power-held-set-test_bad``)
+     - passed
+   * - P5
+     - The gating check always reads section 8.2's table and fails on an
+       entry that matches nothing.
+     - medium
+     - Release 1.5's gating check reads its own complete table
+       (specification, section 20.4), and every other release's final
+       checks read section 8.2 as before.
+     - ``make low-power-final-checks`` and the final checks of releases 1.0
+       to 1.4, run 31
+     - passed
+   * - P6
+     - The port-trace comparison leaves out IDENTITY's read data, so a
+       difference there would pass.
+     - low
+     - The comparison sets aside only the read responses of 0x001C, and
+       only where they read 0x5A530014 against 0x5A530015.
+     - ``make low-power-port-trace_bad``: an IDENTITY of 0x5A530016 and
+       IDENTITY reads relabelled as another address are refused
+     - passed
+   * - P7
+     - Sign-off's power check takes a bank's memory enable and read enable
+       as independent, so a bank that reads in 15% of the cycles is charged
+       about 2% of its read energy, and the held sets look 2.1 mW better
+       than they are.
+     - medium
+     - The banks' reads are counted over the window and priced at their
+       Liberty read energy, and that figure must meet the goal too
+       (specification, section 20.2).
+     - ``make low-power-bank-reads`` and its bad inputs, runs 30 and 31
+     - passed
+   * - P8
+     - Release 1.5 fills the 1.1 outline, which was frozen at 53.1% with the
+       1.0 netlist, to 57.3% after routing (run 31), over the 56% that the
+       floorplan check allows the other levels.
+     - low
+     - The outline and die area are the locked targets, and the held
+       registers are what the power goal needs. Release 1.5's floorplan
+       check allows 5 points about 53% (specification, section 20.5).
+     - ``make low-power-final-checks``, runs 30 and 31
+     - passed, with the wider band
+
+The review left out the SRAM input hold and read margins under the rebuilt
+tree, scan shift hold between gated and free-running neighbours, the IR drop,
+and the mutants and coverage of the new logic. Run 31 answers them: the SRAM
+reads keep +1.368 ns of setup and their inputs pass hold at both corners in
+sign-off's slack check, shift-mode hold is +0.109 ns at the fast corner and
+the scan shift simulation passes through every chain, the IR drop is 0.061%,
+and coverage reaches 99.48% of lines and 98.01% of branches with 28 of 30
+and 16 of 20 mutants caught. Four survivors of the draw lie in the new logic
+and only waste power, so no port shows them. The activity monitor that the
+port-trace comparison and the held-set test bind into release 1.5
+(``low_power/activity_monitor.sv``) checks every bank read and gated load
+against the held-set rules, and catches all four as mutants of its own
+(``make low-power-activity_bad``).

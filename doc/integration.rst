@@ -208,6 +208,27 @@ block's TopMetal1 pins must fit in the rest of the chip's budget.
 
 .. include:: generated/power_rails.rst
 
+The chip draws the block's power while it fits, because the tables load once.
+The figures below are sign-off's power check on each layout over the sign-off
+workload and over its fitting window (the end of event 1 to the end of event
+27, 8,554 cycles and 1,222 fits, specification section 20.2), each from the
+run named. The faster grade's window is the same cycles at 7.561 ns.
+
+==============================================  ==================  ==================
+Layout                                          Whole workload      While fitting
+==============================================  ==================  ==================
+Standard grade, release 1.4 (1.1's layout)      18.13 mW (run 24)   39.14 mW (run 29)
+Standard grade at lower power, release 1.5      11.23 mW (run 31)   21.38 mW (run 31)
+Faster grade, release 1.2                       19.98 mW (run 17)   43.30 mW (run 29)
+Compact derivative, release 1.3                 17.75 mW (run 21)   38.57 mW (run 29)
+==============================================  ==================  ==================
+
+Release 1.5's constant banks read in only 14.8% of the cycles while fitting,
+and sign-off's power check then charges them too little. With the reads
+counted and priced at the banks' read energy, release 1.5 draws 23.45 mW
+while fitting, and the chip should budget on that figure. Release 1.5's IR
+drop at its power is 0.061% (run 31).
+
 
 7 Scan and test
 ===============
@@ -506,3 +527,36 @@ compact-final-checks`` holds them to.
 The derivative's Liberty read-back by port group follows.
 
 .. include:: generated/liberty_timing_compact.rst
+
+
+13 Release 1.5
+==============
+
+Release 1.5 (specification, section 20) is the standard grade at lower power
+while fitting. It has release 1.1's outline, pins, pin order, layers and
+macro places, and its abstract's pins and outline equal release 1.1's, so the
+chip takes it in the standard grade's slot with the same routing above it.
+At its ports it behaves as release 1.4 cycle for cycle, with the standard
+grade's port budgets, and IDENTITY reads 0x5A530015. Its netlist, parasitics
+and Liberty views describe a layout of their own, so the chip takes release
+1.5's views together and never mixes them with release 1.4's. It has not yet
+been through a release run.
+
+The views are built by ``make low-power-layout`` into
+``build/low_power/handoff/`` and listed in their own manifest, against
+release 1.4's. They are written as release 1.1.1's are: with the cell
+Liberty that sign-off times with and from parasitics extracted with the
+technology LEF's via resistances. The spare groups and revision ties follow
+section 10, with 66 groups listed in ``doc/generated/spare_groups_1_5.rst``.
+
+.. include:: generated/manifest_1_5.rst
+
+The views are compared with sign-off's timing of the same layout below,
+port by port, against the 50 ps bound of section 11.1, which ``make
+low-power-final-checks`` holds them to.
+
+.. include:: generated/view_agreement_1_5.rst
+
+The Liberty read-back by port group follows.
+
+.. include:: generated/liberty_timing_1_5.rst

@@ -200,8 +200,8 @@ Address          Name              Access       Reset       Content
 0x0010           TRACK_COUNT       RO           0x0         tracks sent on the track port
 0x0014           EVENT_COUNT       RO           0x0         end-of-event words sent on the track port
 0x0018           WINDOW            RO           depth       ``WINDOW_DEPTH``
-0x001C           IDENTITY          RO           0x5A530014  bits 31:16 block code 0x5A53, bits 15:8 variant
-                                                            0x00, bits 7:0 revision 0x14
+0x001C           IDENTITY          RO           0x5A530015  bits 31:16 block code 0x5A53, bits 15:8 variant
+                                                            0x00, bits 7:0 revision 0x15
 0x1000-0x17FC    MAP               RW, table                road map word ``n`` at 0x1000 + 4n
 0x2000-0x2FFC    CONST_A           RW, table                bank A entry ``{set, step}`` at 0x2000 + 8 x entry,
                                                             bits 31:0 at +0 and bits 63:32 at +4
@@ -230,8 +230,10 @@ bank size, hit store depth, counter width or register map. The faster grade and
 the compact derivative differ from release 1.1 in timing and in the width of
 the hit store macros, which software never sees, so both read variant 0 and
 revision 0x11 (specification, sections 16 and 18). The revision counts releases, with the major release in bits
-7:4 and the minor release in bits 3:0, so release 1.1 reads 0x11 and release
-1.4 reads 0x14. Releases 1.1 to 1.3 read STATUS bit 4 as 0, and software
+7:4 and the minor release in bits 3:0, so release 1.1 reads 0x11, release
+1.4 reads 0x14 and release 1.5 reads 0x15. Release 1.5 is release 1.4 at
+lower power, and at its ports and registers it behaves as release 1.4 cycle
+for cycle, IDENTITY aside (specification, section 20). Releases 1.1 to 1.3 read STATUS bit 4 as 0, and software
 relies on ``track_stall`` only where the revision is 0x14 or later. IDENTITY
 does not depend on any reset. Release 1.0 has no IDENTITY register and answers
 an access to 0x001C with DECERR, so software reads 0x001C first and takes a
@@ -290,7 +292,13 @@ below.
      - The read returns the value before the change.
    * - A write to IDENTITY and a read of it waiting together
      - The write is accepted first, gets OKAY and changes nothing. The read
-       returns the block's IDENTITY (0x5A530014 in release 1.4).
+       returns the block's IDENTITY (0x5A530014 in release 1.4, 0x5A530015 in
+       release 1.5).
+   * - A constant entry written while the block is idle, and a later fit of
+       the same set
+     - The fit uses the new words. Release 1.5 holds the last set read from
+       the banks, and any write to either bank, or the core reset, makes the
+       next fit read them again.
    * - Hit store write and read
      - They always use different halves. A writer writes a half only until
        it closes it, and the generator reads a half only after all five

@@ -30,8 +30,10 @@ the release run 23 from a clean checkout of commit d0c99a5 (SIGNOFF PASS at
 all four levels). Release 1.4 passed the full sign-off in run 24 (commit
 6fe2259), and the release run 28 of all five levels from a clean checkout of
 commit 55d0ecb (SIGNOFF PASS at all five levels), after runs 25 and 26 had
-found two build faults, fixed in commits e407c7a and ea2327a. The runs are
-listed in the run summary.
+found two build faults, fixed in commits e407c7a and ea2327a. Release 1.5,
+release 1.4's function at lower power in the 1.1 slot, passed its level's
+sign-off in run 31 (commit 8e9edc9), and has not been through a release run.
+The runs are listed in the run summary.
 
 
 1 Release runs
@@ -334,7 +336,41 @@ at the right edge.
    :alt: Nets of the release 1.4 change, routed
 
 
-7 Closed
+7 Release 1.5 against release 1.4
+=================================
+
+Release 1.5 is release 1.4's function at lower power while fitting, a new
+layout in the 1.1 outline with the 1.1 pins and macro places (specification,
+section 20). It passed its level's sign-off in run 31, but the release run
+of all six levels from one clean checkout has not been run, so it is not yet
+released. Its figures against release 1.4's, each with its run, are in the
+specification, section 20.6. The main ones are listed below.
+
+=============================================  =====================  =====================
+Figure                                         1.4                    1.5 (run 31)
+=============================================  =====================  =====================
+Power while fitting, sign-off                  39.14 mW (run 29)      21.38 mW
+Power while fitting, bank reads counted        39.18 mW (run 29)      23.45 mW
+Power over the whole run                       18.13 mW (run 24)      11.23 mW
+Power while the tables load                    15.00 mW (run 29)      7.68 mW
+Setup, slow corner                             +0.676 ns              +0.656 ns
+Hold, slow / fast corner                       +0.324 / +0.126 ns     +0.271 / +0.109 ns
+Cells synthesized / placed                     25,138 / 39,774        26,860 / 41,969
+Core utilization, routed                       55.3%                  57.3%
+Clock gates / ungated registers                114 / 1,478            180 / 509
+IR drop                                        0.086%                 0.061%
+=============================================  =====================  =====================
+
+The levers that release 1.5 uses would carry over to the faster grade and
+the derivative, whose macros draw 18.78 and 16.82 mW while fitting (run 29),
+most of it in the banks:
+the held sets and the gates are RTL changes, and the clock tree step is a
+layout step. The faster grade would lose some of the setup that the larger
+lanes cost (0.13 ns in release 1.5), where it keeps +0.621 ns. Neither was
+changed.
+
+
+8 Closed
 ========
 
 The specification, reference model, protocol models and RTL with clock
@@ -365,14 +401,21 @@ their bad inputs, its views within 36 ps of sign-off, and review findings C1,
 C2 and C4. Finding C3 is closed by the CI budget by step (CI Budget by Step,
 in the run records).
 
+Release 1.5's RTL patch, its layout steps, its level sign-off (run 31),
+its own final checks and their bad inputs are closed. So are the comparison
+of its ports with release 1.4's in every ``clk`` cycle of every bench run
+(``make low-power-port-trace``), the held-set test of a table rewritten
+while idle and of a core reset across a held set's fill, the count of the
+bank reads, and review findings P1 to P8.
 
-8 Open items
+
+9 Open items
 ============
 
 No check fails, so ``tb/pending`` is empty. The items below are limits of
 what was run and weaknesses that no check fails on, each with its reason.
 
-8.1 What was not run or not checked
+9.1 What was not run or not checked
 -----------------------------------
 
 - The IR drop is fed at the block's own pins, so the chip's grid above them
@@ -447,7 +490,20 @@ what was run and weaknesses that no check fails on, each with its reason.
   ``frozen`` check starts from a database that OpenROAD writes from the 1.1
   DEF, and release 1.4's starts from the 1.1 DEF itself.
 
-8.2 Weaknesses and margins
+- Release 1.5 has not been through the release run of all six levels from
+  one clean checkout (``make signoff SIGNOFF_FLAGS=--release``), so it is not
+  released. Its level passed sign-off in run 31 on the layout that make
+  builds from commit 8e9edc9.
+- The port-trace comparison of releases 1.4 and 1.5 and the held-set test
+  run on the RTL alone. Sign-off's ``equiv`` and ``rtl`` checks hold the 1.5
+  netlists to that RTL, and its bench runs on them.
+- The flow's own power estimate (``make power-estimate``) holds each gate
+  output to one transition a cycle, because activity propagation through the
+  multiplier trees gave 36 mW on release 1.5's clock tree stage. Its total
+  came within 1 mW of sign-off's, but its registers read about 3 mW low and
+  its logic about 3 mW high, so it judged the levers by difference only.
+
+9.2 Weaknesses and margins
 --------------------------
 
 - The four control mutants that survive cannot be seen at the ports within
@@ -497,6 +553,23 @@ what was run and weaknesses that no check fails on, each with its reason.
   section 7).
 - The derivative's hold slack at the fast corner is +0.052 ns, the flow's
   repair target, on the ``clk`` to ``aclk`` read data into the AXI slave.
+- Sign-off's power check charges a bank for about q squared of its reads
+  when it reads in a fraction q of the cycles. Release 1.5's banks read in
+  14.8% of the window, and its sign-off figure of 21.38 mW is 2.07 mW
+  optimistic against the reads counted and priced at the Liberty's read
+  energy (23.45 mW, ``make low-power-bank-reads``), which leaves out the
+  address and data pins' share, under 0.05 mW a bank.
+- Release 1.5 fills the 1.1 outline to 57.3% after routing, and its
+  floorplan check allows 5 points about 53% where the other levels allow 3.
+  Its lane regions are a third of the bank wide, not a quarter as in 1.1, so
+  they reach past their own slice of the bank.
+- Four of sign-off's mutant survivors on release 1.5 lie in its new logic
+  and only waste power (a fit that reuses its set writing the held words in
+  one lane, a datapath gate held open, the held set invalidated in every
+  cycle after a table write, bank A reading past its last step). No port
+  shows them, so the project's activity monitor stands for a test of them.
+- Release 1.5's setup slack of +0.656 ns is 0.13 ns under release 1.4's on
+  the lane accumulate, and its fast-corner hold of +0.109 ns is 17 ps under.
 - The derivative's layout flow times scan enable against half the period,
   as the standard grade's constraints give it, so the flow's own worst setup
   path is one that no mode has. Sign-off times scan enable in shift mode

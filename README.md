@@ -24,7 +24,13 @@ Releases 1.0 to 1.3 passed the full sign-off run from a clean checkout, the
 last one in run 23 (commit d0c99a5, SIGNOFF PASS at all four levels).
 Release 1.4 passed its full sign-off in run 24, and the release run of all
 five levels from a clean checkout in run 28 (commit 55d0ecb, SIGNOFF PASS at
-all five levels).
+all five levels). Release 1.5 is release 1.4's function at lower power while
+fitting, laid out again in the 1.1 outline, pins and macro places: it holds
+each road's constant set in the lanes instead of reading both banks for
+every fit, and gates the registers that change once a fit. It passed its
+full sign-off in run 31 at 21.38 mW while fitting, against release 1.4's
+39.14 mW and a goal of 29.4 mW, but the release run of all six levels has not
+been run, so release 1.5 is not yet released.
 
 ## Targets and results
 
@@ -34,27 +40,29 @@ faster grade's from run 17 (commit da46174), which the release runs 18
 layouts. The derivative's figures are from run 21 (commit 50c4f93) and
 release 1.4's from run 24 (commit 6fe2259). The release run 28 (commit
 55d0ecb) rebuilt all five layouts from a clean checkout to the same final
-DEF checksums. A row that names another run takes its figures from that
+DEF checksums. Release 1.5's figures are from run 31 (commit 8e9edc9), and
+the power while fitting of the released layouts from run 29 (commit
+a738d27). A row that names another run takes its figures from that
 run.
 
-| target | specification | standard grade, release 1.1 | faster grade, release 1.2 | compact derivative, release 1.3 | standard grade, release 1.4 |
-|---|---|---|---|---|---|
-| core clock | 8.317 ns (standard), 7.561 ns (faster), setup at slow 1.08 V 125 C with 5% OCV and 250 ps | setup slack +0.678 ns (func), +13.02 ns (shift) | +0.621 ns (func), +14.39 ns (shift) | +0.885 ns (func), +15.97 ns (shift) | +0.676 ns (func), +13.02 ns (shift) |
-| hold | slow and fast corners, 50 ps | +0.324 ns slow, +0.126 ns fast | +0.270 ns slow, +0.098 ns fast | +0.138 ns slow, +0.052 ns fast | +0.324 ns slow, +0.126 ns fast |
-| AXI4-Lite clock | half the core clock, synchronous | 16.634 ns, met in both modes | 15.122 ns, met in both modes | 16.634 ns, met in both modes | 16.634 ns, met in both modes |
-| port budgets | road 65%, hits 45%, tracks 40%, AXI half period | met at both corners | met at both corners | met at both corners | met at both corners |
-| throughput | 7.0 cycles per fit | 7.000 | 7.000 | 7.000 | 7.000 |
-| fit latency | at most 20 cycles | 17 cycles on the final netlist | 17 cycles | 17 cycles | 17 cycles |
-| fitter fanout | at most 24 sink pins | 19 on the final database | 18 | 18 | 19 |
-| outline | 3:2, 53% at RTL freeze | 2266.11 x 1510.74 um die, 53.1% at freeze, 55.3% routed | 1.1's die and pins (frozen check and abstract comparison), 55.4% routed | 2047.12 x 1364.75 um die, 53.0% at freeze, 55.8% routed, pins in 1.1's order | 1.1's die, pins, pin order and base layers (frozen check), abstract LEF byte for byte 1.1's |
-| cells | about 27,400 (corrected from 31,000), at most 55,000 | 25,149 synthesized, 39,774 placed | 25,177 synthesized, 38,936 placed | 25,042 synthesized, 36,120 placed | 25,138 synthesized, 39,774 placed (1.1's, 9 spares now used, none added) |
-| clock gating | throughout | 114 gates, 5,304 of 6,781 registers (78.2%) | the same | the same | 114 gates, 5,304 of 6,782 registers (78.2%) |
-| scan | full scan | 8 chains, 6,781 flip-flops, shift simulated through every chain, 66 spare flip-flops in no chain | the same, 59 spare flip-flops | the same, 48 spare flip-flops | 8 chains, 6,782 flip-flops (chain 5 at 955), 65 spare flip-flops in no chain |
-| static IR drop | within 3% per rail | 0.086% | 0.066% | 0.056% | 0.086% |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | the same | the same | the same |
-| DRC, LVS | clean | 0 markers (main rules), LVS pass | 0 markers (main rules), LVS pass | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass |
-| power | | 18.11 mW on the workload (clock 5.69 mW) | 19.98 mW (clock 6.31 mW) | 17.75 mW (clock 5.36 mW) | 18.13 mW (clock 5.70 mW) |
-| hand-off views | Liberty at both corners, agreeing with sign-off | release 1.1.1 within 24 ps of sign-off's port slacks, at most 15 ps optimistic (run 19) | within 41 ps, at most 22 ps optimistic (run 17) | within 36 ps, at most 33 ps optimistic (run 21) | within 25 ps, at most 14 ps optimistic (run 24) |
+| target | specification | standard grade, release 1.1 | faster grade, release 1.2 | compact derivative, release 1.3 | standard grade, release 1.4 | standard grade at lower power, release 1.5 |
+|---|---|---|---|---|---|---|
+| core clock | 8.317 ns (standard), 7.561 ns (faster), setup at slow 1.08 V 125 C with 5% OCV and 250 ps | setup slack +0.678 ns (func), +13.02 ns (shift) | +0.621 ns (func), +14.39 ns (shift) | +0.885 ns (func), +15.97 ns (shift) | +0.676 ns (func), +13.02 ns (shift) | +0.656 ns (func), +16.37 ns (shift) |
+| hold | slow and fast corners, 50 ps | +0.324 ns slow, +0.126 ns fast | +0.270 ns slow, +0.098 ns fast | +0.138 ns slow, +0.052 ns fast | +0.324 ns slow, +0.126 ns fast | +0.271 ns slow, +0.109 ns fast |
+| AXI4-Lite clock | half the core clock, synchronous | 16.634 ns, met in both modes | 15.122 ns, met in both modes | 16.634 ns, met in both modes | 16.634 ns, met in both modes | 16.634 ns, met in both modes |
+| port budgets | road 65%, hits 45%, tracks 40%, AXI half period | met at both corners | met at both corners | met at both corners | met at both corners | met at both corners |
+| throughput | 7.0 cycles per fit | 7.000 | 7.000 | 7.000 | 7.000 | 7.000 |
+| fit latency | at most 20 cycles | 17 cycles on the final netlist | 17 cycles | 17 cycles | 17 cycles | 17 cycles |
+| fitter fanout | at most 24 sink pins | 19 on the final database | 18 | 18 | 19 | 19 |
+| outline | 3:2, 53% at RTL freeze | 2266.11 x 1510.74 um die, 53.1% at freeze, 55.3% routed | 1.1's die and pins (frozen check and abstract comparison), 55.4% routed | 2047.12 x 1364.75 um die, 53.0% at freeze, 55.8% routed, pins in 1.1's order | 1.1's die, pins, pin order and base layers (frozen check), abstract LEF byte for byte 1.1's | 1.1's die, pins, pin order and macro places (frozen check), 57.3% routed |
+| cells | about 27,400 (corrected from 31,000), at most 55,000 | 25,149 synthesized, 39,774 placed | 25,177 synthesized, 38,936 placed | 25,042 synthesized, 36,120 placed | 25,138 synthesized, 39,774 placed (1.1's, 9 spares now used, none added) | 26,860 synthesized, 41,969 placed |
+| clock gating | throughout | 114 gates, 5,304 of 6,781 registers (78.2%) | the same | the same | 114 gates, 5,304 of 6,782 registers (78.2%) | 180 gates, 7,059 of 7,568 registers (93.3%) |
+| scan | full scan | 8 chains, 6,781 flip-flops, shift simulated through every chain, 66 spare flip-flops in no chain | the same, 59 spare flip-flops | the same, 48 spare flip-flops | 8 chains, 6,782 flip-flops (chain 5 at 955), 65 spare flip-flops in no chain | 8 chains, shift simulated through every chain, 66 spare flip-flops in no chain |
+| static IR drop | within 3% per rail | 0.086% | 0.066% | 0.056% | 0.086% | 0.061% |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | the same | the same | the same | the same |
+| DRC, LVS | clean | 0 markers (main rules), LVS pass | 0 markers (main rules), LVS pass | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass | 0 markers (main rules), LVS pass |
+| power | release 1.5: at most 29.4 mW while fitting | 18.11 mW on the workload (clock 5.69 mW), 39.10 mW while fitting on release 1.0's layout | 19.98 mW, 43.30 mW while fitting at 7.561 ns | 17.75 mW, 38.57 mW while fitting | 18.13 mW, 39.14 mW while fitting | 21.38 mW while fitting (23.45 mW with the bank reads counted), 11.23 mW on the workload (clock 5.94 mW while fitting) |
+| hand-off views | Liberty at both corners, agreeing with sign-off | release 1.1.1 within 24 ps of sign-off's port slacks, at most 15 ps optimistic (run 19) | within 41 ps, at most 22 ps optimistic (run 17) | within 36 ps, at most 33 ps optimistic (run 21) | within 25 ps, at most 14 ps optimistic (run 24) | within 32 ps, at most 18 ps optimistic (run 31) |
 
 The figures come from sign-off, except fit latency, fanout, gating and scan,
 which the own final checks give (`make eco-final-checks`,
@@ -69,8 +77,9 @@ that limit each layout and the runs that led to them are in
 ## Releases
 
 Each release is named by its commit, and the repository keeps no tags. Every
-release below passed `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout with SIGNOFF PASS in the run given.
+release below up to 1.4 passed `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout with SIGNOFF PASS in the run given. Release 1.5 has passed
+its own level's sign-off only.
 
 | release | commit | sign-off run | what changed | built by |
 |---|---|---|---|---|
@@ -80,6 +89,7 @@ checkout with SIGNOFF PASS in the run given.
 | 1.2 | 84a2aa9 | run 18, at three levels, `frozen` passing for 1.1 and 1.2 ([record](runs/18_release.rst)) | the faster grade at 7.561 ns, a new layout of the 1.1 RTL with the 1.1 pins and outline | `make fast-layout` |
 | 1.3 | d0c99a5 | run 23, at four levels, work tree clean ([record](runs/23_release.rst)), after run 21 ([record](runs/21_compact.rst)) | the compact derivative, with five two-port 512x16 hit stores on its own outline | `make compact-layout` |
 | 1.4 | 55d0ecb | run 28, at five levels, work tree clean ([record](runs/28_release.rst)), after run 24 ([record](runs/24_metal.rst)) and the build fixes of runs 25 and 26 | STATUS bit 4 `track_stall` and IDENTITY 0x5A530014, on 9 spare cells of the 1.1 layout in the metal layers alone | `make metal-layout` |
+| 1.5, not yet released | 8e9edc9 | level sign-off only: run 31 ([record](runs/31_low_power_tree.rst)), after runs 29 and 30; no release run | release 1.4's function at 21.38 mW while fitting, held constant sets and gated registers, laid out again in the 1.1 outline, pins and macro places, IDENTITY 0x5A530015 | `make low-power-layout` |
 
 ## What is closed and what is open
 
@@ -87,15 +97,26 @@ Closed: the specification, reference model, protocol models, RTL with clock
 gating throughout, testbench, constraints, the flow from synthesis to GDS,
 the hand-off views with their read-back check, the integration notes, the
 release sign-off runs, the functional ECO of release 1.1, the faster grade,
-the compact derivative and the metal-only change of release 1.4 (run 24,
-compared with 1.1 in [doc/releases.rst](doc/releases.rst), section 6). The
-full account, with the review findings that
-it closes, is in [doc/releases.rst](doc/releases.rst), section 7.
+the compact derivative, the metal-only change of release 1.4 (run 24,
+compared with 1.1 in [doc/releases.rst](doc/releases.rst), section 6), and
+release 1.5's RTL, layout, level sign-off (run 31), own final checks, the
+comparison of its ports with release 1.4's in every cycle of every bench
+run, and its held-set test (compared with 1.4 in
+[doc/releases.rst](doc/releases.rst), section 7). The full account, with the
+review findings that it closes, is in [doc/releases.rst](doc/releases.rst),
+section 8.
 
 Open: no check fails, so `tb/pending` is empty. What remains are limits of
 what was run and weaknesses that no check fails on, listed in full with
-their reasons in [doc/releases.rst](doc/releases.rst), section 8. The main
+their reasons in [doc/releases.rst](doc/releases.rst), section 9. The main
 ones follow.
+
+- Release 1.5 is not released: the release run of all six levels from one
+  clean checkout has not been run. Sign-off's power check charges a bank
+  that reads seldom too little, so its 21.38 mW is 2.07 mW optimistic; with
+  the bank reads counted (`make low-power-bank-reads`) the figure is
+  23.45 mW, also within the goal. Release 1.5 fills the 1.1 outline to
+  57.3%, so its floorplan check allows 5 points about 53% in place of 3.
 
 - The block carries no fill, so the kit's density rules, run once on
   release 1.4 ([run 27](runs/27_density.rst)), find every layer but GatPoly
