@@ -4,14 +4,16 @@ CI budget by step
 
 Continuous integration runs ``make ci``, which runs the reference model's
 tests, checks the generated cases, runs the sign-off command's lock and
-design checks on all five levels, its bench on releases 1.0, 1.1, 1.3 and
-1.4 and its coverage and mutant checks on release 1.4, the layout flow
+design checks on all six levels, its bench on releases 1.0, 1.1, 1.3, 1.4
+and 1.5 and its coverage and mutant checks on release 1.4, the layout flow
 through detailed placement of both grades and the derivative with the
 floorplan, fanout, flow, latency and clock gating checks, the metal-only
 change of release 1.4 on the 1.1 database with its spare, chain and
 equivalence checks, the cycle-exact test of release 1.4's register unit
-with its mutants, the sign-off command's early check on each placed or
-changed layout, and the equivalence of each stitched netlist with its RTL.
+with its mutants, release 1.5's placement in the 1.1 slot with its checks,
+its port-trace comparison with release 1.4 on two short runs and its
+held-set test, the sign-off command's early check on each placed or changed
+layout, and the equivalence of each stitched netlist with its RTL.
 The faster grade's and the derivative's placements take their pins from
 release 1.1's abstract, so CI builds releases 1.0 and 1.1 on the way, and
 release 1.4 starts from the 1.1 database that CI has then built. It also
@@ -30,7 +32,10 @@ its lock and design checks. The derivative's RTL differs from 1.1's in the
 hit store, so CI runs its bench. Release 1.4's RTL is release 1.1's with one
 register added, and 1.1's is 1.0's with IDENTITY added, so CI runs the
 coverage and mutants once, on release 1.4, and the bench on each of the
-three.
+three. Release 1.5's RTL differs from 1.4's in the fitter and the SRAM
+wrappers, so CI runs its bench, and its coverage and mutants run in the full
+sign-off (run 31: 99.48% of lines, 98.01% of branches, 28 of 30 and 16 of 20
+mutants caught).
 
 
 2 Left out of CI
@@ -39,7 +44,10 @@ three.
 The following are left out of CI for time, and ``make signoff`` runs all of
 them:
 
-- the coverage and mutants of releases 1.0, 1.1 and 1.3,
+- the coverage and mutants of releases 1.0, 1.1, 1.3 and 1.5,
+- release 1.5's port-trace comparison on all 13 bench runs and the bad
+  inputs of its comparison, held-set test and activity monitor (about 12
+  minutes),
 - the 1.4 bench's mutants of the new logic (``make metal-mutants``, about
   7 minutes) and the proof that the 1.1 netlist differs from the 1.4 RTL
   (two minutes),
@@ -62,11 +70,13 @@ evaluates a content stamp that the layout lane may be writing, and a
 failure in either lane fails the run once both have ended (shown with a
 missing step in each lane before the change landed).
 
-A clean checkout of commit f6ac2d7 with an empty HOME, alone on the
-machine, passed all 27 steps in 16 min 18 s (978 s). The bench lane took
-470 s and the layout lane 975 s, so the layout lane sets the time; the
+A clean checkout of commit 68e3d13 with an empty HOME, alone on the
+machine, passed all 33 steps in 19 min 2 s (1,142 s). The bench lane took
+703 s and the layout lane 1,138 s, so the layout lane sets the time; the
 faster grade's placement, which builds releases 1.0 and 1.1 to their views
-on the way, is 40% of it. Earlier runs of the two lanes: commit a5e4432,
+on the way, is 30% of it, and release 1.5's three steps 186 s. Before
+release 1.5, a clean checkout of commit f6ac2d7 passed 27 steps in
+16 min 18 s (978 s), the bench lane in 470 s and the layout lane in 975 s. Earlier runs of the two lanes: commit a5e4432,
 25 steps in 13 min 53 s beside the last own checks of release run 28, and
 commit 8bdb8e9, 25 steps in 17 min 36 s beside a few short simulator
 builds, whose faster grade's
@@ -74,28 +84,37 @@ placement took 395 s against 278 s at a5e4432. The same steps in one lane
 had taken 21 min 20 s (1,280 s) at commit 55d0ecb, and 24 min 58 s at
 commit 4ef2ac2 beside release run 28's sign-off.
 
-======================  ================================================  =====================================================================  =======
-Lane                    Step                                              What it runs                                                           Seconds
-======================  ================================================  =====================================================================  =======
-first                   ``model-test``, ``cases-check``, ``ci-sources``   reference model's tests, generated cases, the patched source copies   3
-bench                   ``signoff-quick``                                 release 1.0: lock, design, bench                                       50
-bench                   ``signoff-quick-eco``                             release 1.1: the same checks                                           61
-bench                   ``signoff-quick-fast``                            release 1.2: lock and design                                           4
-bench                   ``signoff-quick-compact``                         release 1.3: lock, design, bench                                       57
-bench                   ``signoff-quick-metal``                           release 1.4: lock, design, bench, coverage, mutants                    211
-bench                   ``metal-unit-test``, ``metal-unit-test_bad``      release 1.4's register unit, cycle by cycle, and its five mutants      87
-layout                  ``place`` and its checks                          release 1.0 through detailed placement, with the flow, floorplan,      90
-                                                                          fanout, latency and gating checks
-layout                  ``signoff-early``, ``equivalence``                release 1.0's early sign-off and equivalence                           77
-layout                  ``fast-place``                                    releases 1.0 and 1.1 to their views (for the pins), the faster grade   386
-                                                                          through detailed placement
-layout                  ``fast-ci-checks``, ``signoff-early-fast``        the faster grade's checks, equivalence and early sign-off              88
-layout                  ``eco-views-ci``                                  release 1.1.1's views, their manifest and the SPEF comparison's cases  43
-layout                  ``compact-place``                                 the derivative through detailed placement, and the 1.1 database for    66
-                                                                          its pin order
-layout                  ``compact-ci-checks``, ``signoff-early-compact``  the derivative's checks, equivalence and early sign-off              72
-layout                  ``metal-ci-checks``                               release 1.4's synthesis and metal stage on the 1.1 database, its       85
-                                                                          spare, floorplan and chain checks, equivalence with the 1.4 RTL
-layout                  ``signoff-early-metal``                           release 1.4's early sign-off on the changed layout                     68
-Total                   27 steps                                          bench lane 470 s, layout lane 975 s, wall time                         978
-======================  ================================================  =====================================================================  =======
+The times below are those of commit 68e3d13's run.
+
+======================  ======================================================  ======================================================================  =======
+Lane                    Step                                                    What it runs                                                            Seconds
+======================  ======================================================  ======================================================================  =======
+first                   ``model-test``, ``cases-check``, ``ci-sources``         reference model's tests, generated cases, the patched source copies           4
+bench                   ``signoff-quick``                                       release 1.0: lock, design, bench                                             44
+bench                   ``signoff-quick-eco``                                   release 1.1: the same checks                                                 53
+bench                   ``signoff-quick-fast``                                  release 1.2: lock and design                                                  4
+bench                   ``signoff-quick-compact``                               release 1.3: lock, design, bench                                             53
+bench                   ``signoff-quick-metal``                                 release 1.4: lock, design, bench, coverage, mutants                         198
+bench                   ``metal-unit-test``, ``metal-unit-test_bad``            release 1.4's register unit, cycle by cycle, and its five mutants            84
+bench                   ``signoff-quick-low-power``                             release 1.5: lock, design, bench                                             60
+bench                   ``low-power-port-trace-short``                          the ``axi`` and ``core_reset`` runs on the 1.4 and 1.5 RTL, every           149
+                                                                                output port compared in every cycle
+bench                   ``low-power-held-set-test``                             the held-set test on both RTLs, its sweep's reach and their traces           58
+layout                  ``place`` and its checks                                release 1.0 through detailed placement, with the flow, floorplan,            79
+                                                                                fanout, latency and gating checks
+layout                  ``signoff-early``, ``equivalence``                      release 1.0's early sign-off and equivalence                                 72
+layout                  ``fast-place``                                          releases 1.0 and 1.1 to their views (for the pins), the faster grade        341
+                                                                                through detailed placement
+layout                  ``fast-ci-checks``, ``signoff-early-fast``              the faster grade's checks, equivalence and early sign-off                    88
+layout                  ``eco-views-ci``                                        release 1.1.1's views, their manifest and the SPEF comparison's cases        50
+layout                  ``compact-place``                                       the derivative through detailed placement, and the 1.1 database for          80
+                                                                                its pin order
+layout                  ``compact-ci-checks``, ``signoff-early-compact``        the derivative's checks, equivalence and early sign-off                      78
+layout                  ``metal-ci-checks``                                     release 1.4's synthesis and metal stage on the 1.1 database, its             84
+                                                                                spare, floorplan and chain checks, equivalence with the 1.4 RTL
+layout                  ``signoff-early-metal``                                 release 1.4's early sign-off on the changed layout                           80
+layout                  ``low-power-place``                                     release 1.5's synthesis and placement in the 1.1 slot                        83
+layout                  ``low-power-ci-checks``, ``signoff-early-low-power``    release 1.5's floorplan, fanout, latency, gating and equivalence            103
+                                                                                checks and its early sign-off
+Total                   33 steps                                                bench lane 703 s, layout lane 1,138 s, wall time                          1,142
+======================  ======================================================  ======================================================================  =======

@@ -145,13 +145,15 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the reference model's tests, the sign-off command's lock and design
-checks on every level, its bench on releases 1.0, 1.1, 1.3 and 1.4 and its
-coverage and mutants on release 1.4, the layout flow through detailed
-placement of both grades and the derivative with their own checks, the
-metal-only change of release 1.4 on the 1.1 database with its checks, and
-the early sign-off and equivalence of each placed layout, in two lanes
-after the source copies: the bench checks beside the layout steps. A clean
-checkout of f6ac2d7 with an empty HOME passed all 27 steps in 16 min 18 s.
+checks on every level, its bench on releases 1.0, 1.1, 1.3, 1.4 and 1.5 and
+its coverage and mutants on release 1.4, the layout flow through detailed
+placement of both grades, the derivative and release 1.5 with their own
+checks, the metal-only change of release 1.4 on the 1.1 database with its
+checks, release 1.5's port-trace comparison with release 1.4 on two short
+runs and its held-set test, and the early sign-off and equivalence of each
+placed layout, in two lanes after the source copies: the bench checks
+beside the layout steps. A clean checkout of 68e3d13 with an empty HOME
+passed all 33 steps in 19 min 2 s.
 What each step runs, its time and what CI
 leaves out are in [runs/ci_budget.rst](runs/ci_budget.rst). `make signoff`
 runs the full sign-off on every level outside CI, and the other make targets
