@@ -194,6 +194,7 @@ $(BANK_DIR)/probe_%.log: $(BANK_PROBE) tb/bench.mk
 	mv $@.run $@
 
 low-power-bank-reads: $(BANK_DIR)/probe_low_power.log $(BANK_DIR)/probe_metal.log scripts/bank_read_power.py
+	@test -f $(POWER_SIGNOFF_DIR)/power_metal_fitting/report.json || $(MAKE) --no-print-directory power-run-metal_fitting
 	python3 scripts/bank_read_power.py --probe $(BANK_DIR)/probe_metal.log --liberty $(BANK_LIBERTY) \
 	    --signoff $(POWER_SIGNOFF_DIR)/power_metal_fitting --label "release 1.4"
 	python3 scripts/bank_read_power.py --probe $(BANK_DIR)/probe_low_power.log --liberty $(BANK_LIBERTY) \
@@ -217,10 +218,12 @@ low-power-bank-reads_bad: $(BANK_DIR)/probe_low_power.log $(BANK_DIR)/probe_meta
 # Tables of the specification
 # ----------------------------------------------------------------------------
 # Release 1.4's breakdown while fitting is the baseline of section 20.2 and
-# release 1.5's, from its sign-off run, the result of section 20.6.
+# release 1.5's, from its sign-off run, the result of section 20.6. Release
+# 1.4's power run is made again, so that a clean checkout writes both.
 .PHONY: power-tables
 
-power-tables: $(POWER_DIR)/breakdown_1_4.rst scripts/power_breakdown.py
+power-tables: scripts/power_breakdown.py
+	$(MAKE) --no-print-directory power-run-metal_fitting
 	$(POWER_BREAKDOWN) --run "run 29, release 1.4 while fitting" --power $(call power_table_run,1_4) \
 	    --netlist $(call power_table_netlist,1_4) --output doc/generated/power_1_4.rst --command "make power-tables"
 	$(POWER_BREAKDOWN) --run "$(LOW_POWER_RUN_NAME), release 1.5 while fitting" --power $(LOW_POWER_SIGNOFF) \
