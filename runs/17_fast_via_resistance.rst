@@ -33,21 +33,21 @@ with ``--record`` ran.
             setup_slack_ns=0.62106 hold_slack_ns=0.098252
    SIGNOFF PASS zaratite_fast: 30 passed; not applicable: rebuilt, levels, faults, record
 
-==================================  ==============  ==============
-Figure                              Run 16          Run 17
-==================================  ==============  ==============
-Resistance sum, slow SPEF, flow     1,565,347 ohm   6,434,872 ohm
-Resistance sum, slow SPEF, sign-off 6,472,334 ohm   6,457,829 ohm
-Capacitance, slow SPEF, flow        338.5 pF        340.6 pF
-Capacitance, slow SPEF, sign-off    329.5 pF        331.7 pF
-Setup slack, sign-off               +0.618 ns       +0.621 ns
-Hold slack, fast, sign-off          +0.096 ns       +0.098 ns
-Flow's setup after the ECO          +0.595 ns       +0.600 ns
-Views minus sign-off, setup         -0.098/+0.077   -0.041/+0.022
-Views minus sign-off, hold          -0.084/+0.087   -0.013/+0.014
-Power                               19.97 mW        19.98 mW
-Placed cells                        38,538          38,936
-==================================  ==============  ==============
+====================================  ==============  ==============
+Figure                                Run 16          Run 17
+====================================  ==============  ==============
+Resistance sum, slow SPEF, flow       1,565,347 ohm   6,434,872 ohm
+Resistance sum, slow SPEF, sign-off   6,472,334 ohm   6,457,829 ohm
+Capacitance, slow SPEF, flow          338.5 pF        340.6 pF
+Capacitance, slow SPEF, sign-off      329.5 pF        331.7 pF
+Setup slack, sign-off                 +0.618 ns       +0.621 ns
+Hold slack, fast, sign-off            +0.096 ns       +0.098 ns
+Flow's setup after the ECO            +0.595 ns       +0.600 ns
+Views minus sign-off, setup           -0.098/+0.077   -0.041/+0.022
+Views minus sign-off, hold            -0.084/+0.087   -0.013/+0.014
+Power                                 19.97 mW        19.98 mW
+Placed cells                          38,538          38,936
+====================================  ==============  ==============
 
 The views now come within 41 ps of sign-off at every timed port, at most
 22 ps optimistic at setup and 14 ps at hold

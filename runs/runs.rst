@@ -30,7 +30,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 18   84a2aa9   release 1.2, PASS      +0.621    0        +0.098      0         0      744,802      18_release.rst
 19   164e99f   views 1.1.1, PASS      +0.678    0        +0.126      0         0      739,682      19_standard_views.rst
 20   1b9c0ae   release 1.1.1, PASS    +0.678    0        +0.126      0         0      739,682      20_release.rst
-21   50c4f93   compact, sign-off PASS +0.885    0        +0.052      0         0      721,910      21_compact.rst
+21   50c4f93   1.3 sign-off, PASS     +0.885    0        +0.052      0         0      721,910      21_compact.rst
 22   945fb12   release 1.3, tree      +0.885    0        +0.052      0         0      721,910      22_release.rst
 23   d0c99a5   release 1.3, PASS      +0.885    0        +0.052      0         0      721,910      23_release.rst
 24   6fe2259   1.4 metal, sign-off    +0.676    0        +0.126      0         0      739,682      24_metal.rst
