@@ -32,7 +32,9 @@ all four levels). Release 1.4 passed the full sign-off in run 24 (commit
 commit 55d0ecb (SIGNOFF PASS at all five levels), after runs 25 and 26 had
 found two build faults, fixed in commits e407c7a and ea2327a. Release 1.5,
 release 1.4's function at lower power in the 1.1 slot, passed its level's
-sign-off in run 31 (commit 8e9edc9), and has not been through a release run.
+sign-off in run 31 (commit 8e9edc9) and its level's sign-off with the
+release bars from a clean checkout of commit af549a0 in run 32, and has not
+been through the release run of all levels.
 The runs are listed in the run summary.
 
 
@@ -492,8 +494,10 @@ what was run and weaknesses that no check fails on, each with its reason.
 
 - Release 1.5 has not been through the release run of all six levels from
   one clean checkout (``make signoff SIGNOFF_FLAGS=--release``), so it is not
-  released. Its level passed sign-off in run 31 on the layout that make
-  builds from commit 8e9edc9.
+  released. Its level passed sign-off in run 31, and with the release bars
+  from a clean checkout of commit af549a0 in run 32, where the layout came
+  out at run 31's checksums, every own check and bad input of release 1.5
+  passed and the work tree stayed clean.
 - The port-trace comparison of releases 1.4 and 1.5 and the held-set test
   run on the RTL alone. Sign-off's ``equiv`` and ``rtl`` checks hold the 1.5
   netlists to that RTL, and its bench runs on them.

@@ -41,6 +41,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 29   a738d27   power while fitting    n/a       n/a      n/a         n/a       n/a    739,682      29_power_windows.rst
 30   ed3fa69   release 1.5, PASS      +0.826    0        +0.116      0         0      817,200      30_low_power.rst
 31   8e9edc9   release 1.5, PASS      +0.656    0        +0.109      0         0      807,831      31_low_power_tree.rst
+32   af549a0   1.5 release bars PASS  +0.656    0        +0.109      0         0      807,831      32_low_power_release.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -99,4 +100,6 @@ work tree stayed clean.
 Run 29 ran sign-off's power check alone over the workload's fitting window
 on releases 1.0, 1.2, 1.3 and 1.4, and over the table load on 1.4; its area
 is release 1.4's. Runs 30 and 31 are the full sign-off of release 1.5's
-level, run 31 with the clock tree step.
+level, run 31 with the clock tree step. Run 32 built release 1.5 from a
+clean checkout to run 31's layout and passed its level's sign-off with the
+release bars and its own checks, but not the release run of all levels.

@@ -29,8 +29,9 @@ fitting, laid out again in the 1.1 outline, pins and macro places: it holds
 each road's constant set in the lanes instead of reading both banks for
 every fit, and gates the registers that change once a fit. It passed its
 full sign-off in run 31 at 21.38 mW while fitting, against release 1.4's
-39.14 mW and a goal of 29.4 mW, but the release run of all six levels has not
-been run, so release 1.5 is not yet released.
+39.14 mW and a goal of 29.4 mW, and its level's sign-off with the release
+bars from a clean checkout in run 32. The release run of all six levels has
+not been run, so release 1.5 is not yet released.
 
 ## Targets and results
 
@@ -89,7 +90,7 @@ its own level's sign-off only.
 | 1.2 | 84a2aa9 | run 18, at three levels, `frozen` passing for 1.1 and 1.2 ([record](runs/18_release.rst)) | the faster grade at 7.561 ns, a new layout of the 1.1 RTL with the 1.1 pins and outline | `make fast-layout` |
 | 1.3 | d0c99a5 | run 23, at four levels, work tree clean ([record](runs/23_release.rst)), after run 21 ([record](runs/21_compact.rst)) | the compact derivative, with five two-port 512x16 hit stores on its own outline | `make compact-layout` |
 | 1.4 | 55d0ecb | run 28, at five levels, work tree clean ([record](runs/28_release.rst)), after run 24 ([record](runs/24_metal.rst)) and the build fixes of runs 25 and 26 | STATUS bit 4 `track_stall` and IDENTITY 0x5A530014, on 9 spare cells of the 1.1 layout in the metal layers alone | `make metal-layout` |
-| 1.5, not yet released | 8e9edc9 | level sign-off only: run 31 ([record](runs/31_low_power_tree.rst)), after runs 29 and 30; no release run | release 1.4's function at 21.38 mW while fitting, held constant sets and gated registers, laid out again in the 1.1 outline, pins and macro places, IDENTITY 0x5A530015 | `make low-power-layout` |
+| 1.5, not yet released | af549a0 | its level only: run 31 ([record](runs/31_low_power_tree.rst)), after runs 29 and 30, and with the release bars from a clean checkout in run 32 ([record](runs/32_low_power_release.rst)); no release run of all levels | release 1.4's function at 21.38 mW while fitting, held constant sets and gated registers, laid out again in the 1.1 outline, pins and macro places, IDENTITY 0x5A530015 | `make low-power-layout` |
 
 ## What is closed and what is open
 
@@ -112,7 +113,8 @@ their reasons in [doc/releases.rst](doc/releases.rst), section 9. The main
 ones follow.
 
 - Release 1.5 is not released: the release run of all six levels from one
-  clean checkout has not been run. Sign-off's power check charges a bank
+  clean checkout has not been run. Its own level passed with the release
+  bars from a clean checkout, its layout at run 31's checksums (run 32). Sign-off's power check charges a bank
   that reads seldom too little, so its 21.38 mW is 2.07 mW optimistic; with
   the bank reads counted (`make low-power-bank-reads`) the figure is
   23.45 mW, also within the goal. Release 1.5 fills the 1.1 outline to
