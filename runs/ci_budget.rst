@@ -74,7 +74,9 @@ A clean checkout of commit 68e3d13 with an empty HOME, alone on the
 machine, passed all 33 steps in 19 min 2 s (1,142 s). The bench lane took
 703 s and the layout lane 1,138 s, so the layout lane sets the time; the
 faster grade's placement, which builds releases 1.0 and 1.1 to their views
-on the way, is 30% of it, and release 1.5's three steps 186 s. Before
+on the way, is 30% of it, and release 1.5's three steps 186 s. A clean
+checkout of commit 1379499 passed the same 33 steps in 15 min 6 s (906 s),
+the bench lane in 555 s. Before
 release 1.5, a clean checkout of commit f6ac2d7 passed 27 steps in
 16 min 18 s (978 s), the bench lane in 470 s and the layout lane in 975 s. Earlier runs of the two lanes: commit a5e4432,
 25 steps in 13 min 53 s beside the last own checks of release run 28, and
