@@ -294,6 +294,18 @@ low-power-checks_bad: low-power-layout
 	@echo "low-power-checks_bad: the narrow lane regions, the moved row, the bad floorplan, the moved and swapped pins, the wider outline, the extra spare group and the 1.4 revision, section 8.2's table, the fanout and latency limits, the short chain, the cut reset, the optimistic view, the bad views of the read-back, the changed manifest and the cut netlist were refused"
 
 # ----------------------------------------------------------------------------
+# The kit's extra DRC rules
+# ----------------------------------------------------------------------------
+
+# Sign-off's drc with the extra rules on, once, on the final 1.5 GDS. The
+# extra rules run on one core for about an hour, so it runs by hand and
+# outside CI.
+.PHONY: low-power-drc-extra
+
+low-power-drc-extra: low-power-layout
+	signoff run signoff/zaratite_low_power_extra_rules.toml --only drc --out $(SIGNOFF_DIR)/low_power_extra_rules
+
+# ----------------------------------------------------------------------------
 # Tables of the documents
 # ----------------------------------------------------------------------------
 
