@@ -306,6 +306,33 @@ low-power-drc-extra: low-power-layout
 	signoff run signoff/zaratite_low_power_extra_rules.toml --only drc --out $(SIGNOFF_DIR)/low_power_extra_rules
 
 # ----------------------------------------------------------------------------
+# Trial of the sizing lever
+# ----------------------------------------------------------------------------
+
+# Run 31 judged the last lever, cells with setup slack to spare given their
+# smallest size, in a layout of its own: the committed steps, with
+# low_power/trials/power_recovery.tcl in place of before_antennas.tcl. It
+# was left out, so it runs by hand and outside CI. The steps folder holds a
+# line a step that sources the committed step or the trial's.
+LOW_POWER_TRIAL_DIR   := build/low_power_recovery
+LOW_POWER_TRIAL_STEPS := build/low_power_recovery_steps
+
+.PHONY: low-power-recovery-trial
+
+low-power-recovery-trial: $(LOW_POWER_SRC)/patched $(LOW_POWER_PINS)
+	@mkdir -p $(LOW_POWER_TRIAL_STEPS)
+	@for step in $(LOW_POWER_STEPS)/*.tcl; do \
+	    name=$$(basename $$step); source=$$step; \
+	    if [ $$name = before_antennas.tcl ]; then source=low_power/trials/power_recovery.tcl; fi; \
+	    line="source $$source"; \
+	    if [ "$$(cat $(LOW_POWER_TRIAL_STEPS)/$$name 2>/dev/null)" != "$$line" ]; then echo "$$line" > $(LOW_POWER_TRIAL_STEPS)/$$name; fi; \
+	done
+	$(LOW_POWER_MAKE) FLOW_DIR=$(LOW_POWER_TRIAL_DIR) FLOW_GRADE_STEPS=$(LOW_POWER_TRIAL_STEPS) \
+	    GRADE_INPUTS="$$(ls $(LOW_POWER_TRIAL_STEPS)/*.tcl | sort | tr '\n' ' ') low_power/trials/power_recovery.tcl $(LOW_POWER_INPUTS)" layout
+	signoff run signoff/zaratite_low_power_recovery.toml --only power --out $(SIGNOFF_DIR)/low_power_recovery_power
+	signoff run signoff/zaratite_low_power_recovery.toml --only electrical,slack --out $(SIGNOFF_DIR)/low_power_recovery_timing
+
+# ----------------------------------------------------------------------------
 # Tables of the documents
 # ----------------------------------------------------------------------------
 
