@@ -361,6 +361,7 @@ Cells synthesized / placed                     25,138 / 39,774        26,860 / 4
 Core utilization, routed                       55.3%                  57.3%
 Clock gates / ungated registers                114 / 1,478            180 / 509
 IR drop                                        0.086%                 0.061%
+Kit's extra DRC rules                          0 markers (run 24)     0 markers (run 33)
 =============================================  =====================  =====================
 
 The levers that release 1.5 uses would carry over to the faster grade and
@@ -432,7 +433,9 @@ what was run and weaknesses that no check fails on, each with its reason.
   section 9). The SRAMs are black boxes to DRC and LVS. The kit's extra DRC rules were run once on the
   compact derivative's GDS (run 21, ``make compact-drc-extra``, 862 rules
   against the main rules' 590, 46 minutes) and once on release 1.4's GDS
-  (run 24, ``make metal-drc-extra``, 51 minutes). Both left 0 markers.
+  (run 24, ``make metal-drc-extra``, 51 minutes), and once on release
+  1.5's GDS (run 33, ``make low-power-drc-extra``, 29 minutes). All three
+  left 0 markers.
   Release 1.4's base layers are release 1.1's, so the standard grade's
   layout has no marker under them either. Releases 1.0 and 1.2 were checked
   with the main rules alone, as at a release.

@@ -72,7 +72,8 @@ that a smaller cell keeps. ``repair_timing -recover_power`` at the global
 route changed nothing. A step that makes every cell with 1.35 ns of setup
 slack its size-1 version and then repairs the design was routed in a trial:
 it changed 811 cells and gave 21.366 mW, 0.011 mW less, for a setup slack of
-+0.389 ns in place of +0.656 ns. It was not taken.
++0.389 ns in place of +0.656 ns. It was not taken. Run 34 built it again
+from ``make low-power-recovery-trial`` to the same figures.
 
 Own checks and power by window
 ==============================

@@ -42,6 +42,8 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 30   ed3fa69   release 1.5, PASS      +0.826    0        +0.116      0         0      817,200      30_low_power.rst
 31   8e9edc9   release 1.5, PASS      +0.656    0        +0.109      0         0      807,831      31_low_power_tree.rst
 32   af549a0   1.5 release bars PASS  +0.656    0        +0.109      0         0      807,831      32_low_power_release.rst
+33   d144208   1.5 extra DRC rules    n/a       n/a      n/a         n/a       0      807,831      33_low_power_extra_rules.rst
+34   d144208   1.5 sizing trial       +0.389    0        +0.116      0         n/a    n/a          34_sizing_trial.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -103,3 +105,6 @@ is release 1.4's. Runs 30 and 31 are the full sign-off of release 1.5's
 level, run 31 with the clock tree step. Run 32 built release 1.5 from a
 clean checkout to run 31's layout and passed its level's sign-off with the
 release bars and its own checks, but not the release run of all levels.
+Run 33 ran the kit's extra DRC rules once on release 1.5's GDS, built again
+to run 31's checksums. Run 34 built the sizing trial that run 31 judged and
+left out again from its committed target; its WNS and hold are sign-off's.

@@ -61,7 +61,7 @@ run.
 | scan | full scan | 8 chains, 6,781 flip-flops, shift simulated through every chain, 66 spare flip-flops in no chain | the same, 59 spare flip-flops | the same, 48 spare flip-flops | 8 chains, 6,782 flip-flops (chain 5 at 955), 65 spare flip-flops in no chain | 8 chains, shift simulated through every chain, 66 spare flip-flops in no chain |
 | static IR drop | within 3% per rail | 0.086% | 0.066% | 0.056% | 0.086% | 0.061% |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | the same | the same | the same | the same |
-| DRC, LVS | clean | 0 markers (main rules), LVS pass | 0 markers (main rules), LVS pass | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass | 0 markers (main rules), LVS pass |
+| DRC, LVS | clean | 0 markers (main rules), LVS pass | 0 markers (main rules), LVS pass | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules, run 33), LVS pass |
 | power | release 1.5: at most 29.4 mW while fitting | 18.11 mW on the workload (clock 5.69 mW), 39.10 mW while fitting on release 1.0's layout | 19.98 mW, 43.30 mW while fitting at 7.561 ns | 17.75 mW, 38.57 mW while fitting | 18.13 mW, 39.14 mW while fitting | 21.38 mW while fitting (23.45 mW with the bank reads counted), 11.23 mW on the workload (clock 5.94 mW while fitting) |
 | hand-off views | Liberty at both corners, agreeing with sign-off | release 1.1.1 within 24 ps of sign-off's port slacks, at most 15 ps optimistic (run 19) | within 41 ps, at most 22 ps optimistic (run 17) | within 36 ps, at most 33 ps optimistic (run 21) | within 25 ps, at most 14 ps optimistic (run 24) | within 32 ps, at most 18 ps optimistic (run 31) |
 
@@ -123,8 +123,8 @@ ones follow.
 - The block carries no fill, so the kit's density rules, run once on
   release 1.4 ([run 27](runs/27_density.rst)), find every layer but GatPoly
   under its minimum density; the chip's fill must bring them up. The extra
-  DRC rules ran on the compact derivative and on release 1.4, whose base
-  layers are 1.1's, with no marker. The SRAMs are black boxes to DRC and
+  DRC rules ran on the compact derivative, on release 1.4, whose base
+  layers are 1.1's, and on release 1.5 (run 33), with no marker. The SRAMs are black boxes to DRC and
   LVS, and the IR drop leaves out the chip's grid above the block.
 - Four control mutants survive, because they cannot be seen at the ports
   within the specification.
