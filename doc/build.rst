@@ -152,12 +152,14 @@ the targets below.
        their counted reads, against the goal of 29.4 mW.
    * - ``make low-power-drc-extra``
      - Sign-off's drc with the kit's extra rules on release 1.5's GDS, in
-       its own output folder (run 34, outside CI, about an hour).
+       its own output folder (run 33, outside CI, 29 minutes with the
+       layout).
    * - ``make low-power-recovery-trial``
      - Run 31's trial of the sizing lever: release 1.5's layout with
        ``low_power/trials/power_recovery.tcl`` in place of the last step
        before antennas, then sign-off's power, electrical and slack checks in
-       folders of their own (outside CI, not taken into the release).
+       folders of their own (run 34, outside CI, 5 minutes; not taken into
+       the release).
    * - ``make power-windows``, ``make power-breakdown``,
        ``make power-estimate``
      - Sign-off's power check over the fitting and table-load windows of the

@@ -539,8 +539,9 @@ chip takes it in the standard grade's slot with the same routing above it.
 At its ports it behaves as release 1.4 cycle for cycle, with the standard
 grade's port budgets, and IDENTITY reads 0x5A530015. Its netlist, parasitics
 and Liberty views describe a layout of their own, so the chip takes release
-1.5's views together and never mixes them with release 1.4's. It has not yet
-been through a release run.
+1.5's views together and never mixes them with release 1.4's. It passed
+the release run of all six levels from a clean checkout of commit d144208
+(run 35).
 
 The views are built by ``make low-power-layout`` into
 ``build/low_power/handoff/`` and listed in their own manifest, against

@@ -33,8 +33,9 @@ commit 55d0ecb (SIGNOFF PASS at all five levels), after runs 25 and 26 had
 found two build faults, fixed in commits e407c7a and ea2327a. Release 1.5,
 release 1.4's function at lower power in the 1.1 slot, passed its level's
 sign-off in run 31 (commit 8e9edc9) and its level's sign-off with the
-release bars from a clean checkout of commit af549a0 in run 32, and has not
-been through the release run of all levels.
+release bars from a clean checkout of commit af549a0 in run 32, and the
+release run 35 of all six levels from a clean checkout of commit d144208
+(SIGNOFF PASS at all six levels).
 The runs are listed in the run summary.
 
 
@@ -117,6 +118,20 @@ checkout. The releases, their runs and their views are listed below.
      - ``make metal-layout`` into ``build/metal/handoff/``, written as
        1.1.1's, with a manifest against 1.1.1 (integration notes, section
        10).
+   * - 1.5
+     - d144208
+     - Run 35, SIGNOFF PASS for all six levels, every own check, bad input
+       and mutant as expected, the record compared, work tree clean. Run 31
+       was the full sign-off with ``--record``, SIGNOFF PASS with 31 checks,
+       ``frozen`` holding the pins, pin order and outline of 1.1, and run 32
+       its level with the release bars from a clean checkout.
+     - Release 1.4's function at 21.38 mW while fitting against 39.14 mW:
+       held constant sets and gated registers (``low_power/rtl.patch`` on the
+       1.4 sources), laid out again in the 1.1 outline, pins and macro
+       places, IDENTITY 0x5A530015.
+     - ``make low-power-layout`` into ``build/low_power/handoff/``, written
+       as 1.1.1's, with a manifest against 1.4 (integration notes, section
+       13).
 
 
 2 Release 1.1 against release 1.0
@@ -343,9 +358,9 @@ at the right edge.
 
 Release 1.5 is release 1.4's function at lower power while fitting, a new
 layout in the 1.1 outline with the 1.1 pins and macro places (specification,
-section 20). It passed its level's sign-off in run 31, but the release run
-of all six levels from one clean checkout has not been run, so it is not yet
-released. Its figures against release 1.4's, each with its run, are in the
+section 20). It passed its level's sign-off in run 31 and the release run
+of all six levels from one clean checkout in run 35 (commit d144208). Its
+figures against release 1.4's, each with its run, are in the
 specification, section 20.6. The main ones are listed below.
 
 =============================================  =====================  =====================
@@ -405,7 +420,8 @@ C2 and C4. Finding C3 is closed by the CI budget by step (CI Budget by Step,
 in the run records).
 
 Release 1.5's RTL patch, its layout steps, its level sign-off (run 31),
-its own final checks and their bad inputs are closed. So are the comparison
+the release run of all six levels (run 35), the kit's extra DRC rules on its
+GDS (run 33), its own final checks and their bad inputs are closed. So are the comparison
 of its ports with release 1.4's in every ``clk`` cycle of every bench run
 (``make low-power-port-trace``), the held-set test of a table rewritten
 while idle and of a core reset across a held set's fill, the count of the
@@ -495,12 +511,10 @@ what was run and weaknesses that no check fails on, each with its reason.
   ``frozen`` check starts from a database that OpenROAD writes from the 1.1
   DEF, and release 1.4's starts from the 1.1 DEF itself.
 
-- Release 1.5 has not been through the release run of all six levels from
-  one clean checkout (``make signoff SIGNOFF_FLAGS=--release``), so it is not
-  released. Its level passed sign-off in run 31, and with the release bars
-  from a clean checkout of commit af549a0 in run 32, where the layout came
-  out at run 31's checksums, every own check and bad input of release 1.5
-  passed and the work tree stayed clean.
+- The port-trace comparison names the shorter trace but gives the two
+  lengths without their names (run 35's log: "the 1.5 trace is shorter
+  (83723 against 83623 cycles)", the 1.4 trace first). The bad input is
+  refused; only the message is unclear.
 - The port-trace comparison of releases 1.4 and 1.5 and the held-set test
   run on the RTL alone. Sign-off's ``equiv`` and ``rtl`` checks hold the 1.5
   netlists to that RTL, and its bench runs on them.

@@ -44,6 +44,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 32   af549a0   1.5 release bars PASS  +0.656    0        +0.109      0         0      807,831      32_low_power_release.rst
 33   d144208   1.5 extra DRC rules    n/a       n/a      n/a         n/a       0      807,831      33_low_power_extra_rules.rst
 34   d144208   1.5 sizing trial       +0.389    0        +0.116      0         n/a    n/a          34_sizing_trial.rst
+35   d144208   release 1.5, PASS      +0.656    0        +0.109      0         0      807,831      35_release.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -108,3 +109,6 @@ release bars and its own checks, but not the release run of all levels.
 Run 33 ran the kit's extra DRC rules once on release 1.5's GDS, built again
 to run 31's checksums. Run 34 built the sizing trial that run 31 judged and
 left out again from its committed target; its WNS and hold are sign-off's.
+Run 35 is the release run of all six levels from one clean checkout of
+commit d144208; every level passed, every own check and bad input was as
+expected and the work tree stayed clean.

@@ -29,9 +29,9 @@ fitting, laid out again in the 1.1 outline, pins and macro places: it holds
 each road's constant set in the lanes instead of reading both banks for
 every fit, and gates the registers that change once a fit. It passed its
 full sign-off in run 31 at 21.38 mW while fitting, against release 1.4's
-39.14 mW and a goal of 29.4 mW, and its level's sign-off with the release
-bars from a clean checkout in run 32. The release run of all six levels has
-not been run, so release 1.5 is not yet released.
+39.14 mW and a goal of 29.4 mW, and the release run of all six levels from
+a clean checkout in run 35 (commit d144208, SIGNOFF PASS at all six
+levels).
 
 ## Targets and results
 
@@ -41,7 +41,8 @@ faster grade's from run 17 (commit da46174), which the release runs 18
 layouts. The derivative's figures are from run 21 (commit 50c4f93) and
 release 1.4's from run 24 (commit 6fe2259). The release run 28 (commit
 55d0ecb) rebuilt all five layouts from a clean checkout to the same final
-DEF checksums. Release 1.5's figures are from run 31 (commit 8e9edc9), and
+DEF checksums, and the release run 35 (commit d144208) all six. Release
+1.5's figures are from run 31 (commit 8e9edc9), and
 the power while fitting of the released layouts from run 29 (commit
 a738d27). A row that names another run takes its figures from that
 run.
@@ -78,9 +79,8 @@ that limit each layout and the runs that led to them are in
 ## Releases
 
 Each release is named by its commit, and the repository keeps no tags. Every
-release below up to 1.4 passed `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout with SIGNOFF PASS in the run given. Release 1.5 has passed
-its own level's sign-off only.
+release below passed `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout with SIGNOFF PASS in the run given.
 
 | release | commit | sign-off run | what changed | built by |
 |---|---|---|---|---|
@@ -90,7 +90,7 @@ its own level's sign-off only.
 | 1.2 | 84a2aa9 | run 18, at three levels, `frozen` passing for 1.1 and 1.2 ([record](runs/18_release.rst)) | the faster grade at 7.561 ns, a new layout of the 1.1 RTL with the 1.1 pins and outline | `make fast-layout` |
 | 1.3 | d0c99a5 | run 23, at four levels, work tree clean ([record](runs/23_release.rst)), after run 21 ([record](runs/21_compact.rst)) | the compact derivative, with five two-port 512x16 hit stores on its own outline | `make compact-layout` |
 | 1.4 | 55d0ecb | run 28, at five levels, work tree clean ([record](runs/28_release.rst)), after run 24 ([record](runs/24_metal.rst)) and the build fixes of runs 25 and 26 | STATUS bit 4 `track_stall` and IDENTITY 0x5A530014, on 9 spare cells of the 1.1 layout in the metal layers alone | `make metal-layout` |
-| 1.5, not yet released | af549a0 | its level only: run 31 ([record](runs/31_low_power_tree.rst)), after runs 29 and 30, and with the release bars from a clean checkout in run 32 ([record](runs/32_low_power_release.rst)); no release run of all levels | release 1.4's function at 21.38 mW while fitting, held constant sets and gated registers, laid out again in the 1.1 outline, pins and macro places, IDENTITY 0x5A530015 | `make low-power-layout` |
+| 1.5 | d144208 | run 35, at six levels, work tree clean ([record](runs/35_release.rst)), after run 31 ([record](runs/31_low_power_tree.rst)) and the extra DRC rules of run 33 ([record](runs/33_low_power_extra_rules.rst)) | release 1.4's function at 21.38 mW while fitting, held constant sets and gated registers, laid out again in the 1.1 outline, pins and macro places, IDENTITY 0x5A530015 | `make low-power-layout` |
 
 ## What is closed and what is open
 
@@ -100,9 +100,10 @@ the hand-off views with their read-back check, the integration notes, the
 release sign-off runs, the functional ECO of release 1.1, the faster grade,
 the compact derivative, the metal-only change of release 1.4 (run 24,
 compared with 1.1 in [doc/releases.rst](doc/releases.rst), section 6), and
-release 1.5's RTL, layout, level sign-off (run 31), own final checks, the
-comparison of its ports with release 1.4's in every cycle of every bench
-run, and its held-set test (compared with 1.4 in
+release 1.5's RTL, layout, level sign-off (run 31), release run (run 35),
+extra DRC rules (run 33), own final checks, the comparison of its ports with
+release 1.4's in every cycle of every bench run, and its held-set test
+(compared with 1.4 in
 [doc/releases.rst](doc/releases.rst), section 7). The full account, with the
 review findings that it closes, is in [doc/releases.rst](doc/releases.rst),
 section 8.
@@ -112,20 +113,19 @@ what was run and weaknesses that no check fails on, listed in full with
 their reasons in [doc/releases.rst](doc/releases.rst), section 9. The main
 ones follow.
 
-- Release 1.5 is not released: the release run of all six levels from one
-  clean checkout has not been run. Its own level passed with the release
-  bars from a clean checkout, its layout at run 31's checksums (run 32). Sign-off's power check charges a bank
-  that reads seldom too little, so its 21.38 mW is 2.07 mW optimistic; with
-  the bank reads counted (`make low-power-bank-reads`) the figure is
-  23.45 mW, also within the goal. Release 1.5 fills the 1.1 outline to
+- Sign-off's power check charges a bank that reads seldom too little, so
+  release 1.5's 21.38 mW is 2.07 mW optimistic; with the bank reads
+  counted (`make low-power-bank-reads`) the figure is 23.45 mW, also within
+  the goal. Release 1.5 fills the 1.1 outline to
   57.3%, so its floorplan check allows 5 points about 53% in place of 3.
 
 - The block carries no fill, so the kit's density rules, run once on
   release 1.4 ([run 27](runs/27_density.rst)), find every layer but GatPoly
   under its minimum density; the chip's fill must bring them up. The extra
   DRC rules ran on the compact derivative, on release 1.4, whose base
-  layers are 1.1's, and on release 1.5 (run 33), with no marker. The SRAMs are black boxes to DRC and
-  LVS, and the IR drop leaves out the chip's grid above the block.
+  layers are 1.1's, and on release 1.5 (run 33), with no marker. The SRAMs
+  are black boxes to DRC and LVS, and the IR drop leaves out the chip's
+  grid above the block.
 - Four control mutants survive, because they cannot be seen at the ports
   within the specification.
 - The hand-off SPEF's capacitance on clock and port nets is 5.4% and 10.1%
