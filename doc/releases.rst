@@ -511,10 +511,6 @@ what was run and weaknesses that no check fails on, each with its reason.
   ``frozen`` check starts from a database that OpenROAD writes from the 1.1
   DEF, and release 1.4's starts from the 1.1 DEF itself.
 
-- The port-trace comparison names the shorter trace but gives the two
-  lengths without their names (run 35's log: "the 1.5 trace is shorter
-  (83723 against 83623 cycles)", the 1.4 trace first). The bad input is
-  refused; only the message is unclear.
 - The port-trace comparison of releases 1.4 and 1.5 and the held-set test
   run on the RTL alone. Sign-off's ``equiv`` and ``rtl`` checks hold the 1.5
   netlists to that RTL, and its bench runs on them.

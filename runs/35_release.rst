@@ -78,7 +78,11 @@ the clean clone gives.
 One message of the port-trace comparison was found unclear in this run's
 log: for the shortened trace it printed "the 1.5 trace is shorter (83723
 against 83623 cycles)", the lengths of the 1.4 and 1.5 traces without their
-names. The bad input was refused as it must be.
+names. The bad input was refused as it must be. The message names both
+lengths since the commit after this record; ``make
+low-power-port-trace_bad`` run again with it refused all seven bad inputs
+and printed "the 1.5 trace is shorter (1.4 83723 cycles, 1.5 83623
+cycles)".
 
 Layouts
 =======

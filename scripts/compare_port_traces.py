@@ -119,7 +119,8 @@ def compare_traces(reference_fields, reference, candidate, labels, identity):
 
     if len(reference) != len(candidate):
         shorter = labels[0] if len(reference) < len(candidate) else labels[1]
-        return [f"the {shorter} trace is shorter ({len(reference)} against {len(candidate)} cycles)"], None
+        return [f"the {shorter} trace is shorter ({labels[0]} {len(reference)} cycles, "
+                f"{labels[1]} {len(candidate)} cycles)"], None
 
     return [], (len(reference), identity_reads, masked)
 
