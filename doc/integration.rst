@@ -105,9 +105,10 @@ flight can be lost. ``aresetn`` must therefore also reset the AXI4-Lite master
 and interconnect, which would otherwise wait for that response.
 
 After either reset, a transfer offered from the first cycle after the reset
-pin rises is accepted within six edges of the port's clock, provided the
-logic behind the port has room. The outcome of each reset in each phase of an
-AXI4-Lite access is given in the interface specification, section 7.
+pin rises is accepted by the sixth edge of the port's clock after the pin
+rises, provided the logic behind the port has room. The outcome of each
+reset in each phase of an AXI4-Lite access is given in the interface
+specification, section 7.
 ``test_mode`` must be held at 0 in functional operation.
 
 

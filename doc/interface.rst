@@ -13,9 +13,9 @@ design behind the ports is described in the specification
 1 Ports
 =======
 
-The top-level ports are listed below. The parameter ``WINDOW_DEPTH`` is 8 and
-may be set from 4 to 16. ``L`` runs from 0 to 4, streams 0 to 3 carrying the
-silicon layers and stream 4 the seed layer. The last column gives the value of
+The top-level ports are listed below. The parameter ``WINDOW_DEPTH`` is 16 in
+every delivered block and may be set from 4 to 16. ``L`` runs from 0 to 4,
+streams 0 to 3 carrying the silicon layers and stream 4 the seed layer. The last column gives the value of
 each output while the reset behind it is asserted.
 
 ====================  ===  =====  ======  =========  =========================================
@@ -70,19 +70,23 @@ signals. An output marked undefined carries no meaning while its valid is low.
 A word is transferred on a rising edge of the port's clock at which valid and
 ready are both high. Once the block raises ``track_valid``, ``axi_bvalid`` or
 ``axi_rvalid``, it holds the valid and the data until the transfer, unless a
-reset clears them.
+reset clears them. A hit or road source may lower valid before its word is
+transferred.
 
 ``hitL_ready`` is low while stream ``L`` has closed the half that it would
 write next and that half has not been released. A stream can therefore run up
 to two events ahead of the fitter. ``road_ready`` is high when the road FIFO
-has room for the word that may already be in flight. ``track_valid`` is high
+has room for the word that may already be in flight, so the port holds at
+most eight road words that screening has not taken. ``track_valid`` is high
 while the output buffer holds a word.
 
 The AXI4-Lite slave serves one access at a time, from its acceptance to the
 transfer of its response. A write needs both the AW and the W channel, and
 ``axi_awready`` and ``axi_wready`` are raised together, so the address and the
 data are accepted on the same edge. A read needs the AR channel. When a write
-and a read both wait, the write is accepted first.
+and a read both wait, the write is accepted first. A write waits only once
+both AW and W are valid, so a read is accepted ahead of a write that shows
+only one of them.
 
 
 3 Port timing
@@ -121,7 +125,9 @@ takes from the hit field are given in the specification, section 2.
 Bits   Field             Meaning
 =====  ================  ================================================
 22     ``end_of_event``  closes the event on this stream
-21     ``parity``        event parity, compared with the writer's parity
+21     ``parity``        event parity, compared with the writer's parity.
+                         The word is stored in, or closes, the writer's
+                         current half whatever its parity.
 20:16  ``superstrip``    superstrip 0 to 31
 15:0   ``hit``           coordinate in bits 11:0 on layers 0 to 3, phi in
                          bits 7:0 and curvature in bits 15:8 on layer 4
@@ -269,8 +275,10 @@ below.
      - SLVERR, no effect, read data 0. Screening and fitter reads and table
        accesses cannot reach the map or a constant bank in the same cycle.
    * - Clearing of the run bit during an event
-     - The event whose screening has started finishes, end-of-event word
-       included. No road of the next event is screened until ``run`` is set.
+     - Every event whose first road word has been screened finishes,
+       end-of-event word included. These are the event being dispatched and
+       at most the next one. No word of a later event is screened until
+       ``run`` is set.
    * - An AXI4-Lite write and read waiting together
      - The write is accepted first. A read of the same address returns the
        written data.
@@ -342,8 +350,8 @@ The behaviour at the ports is as follows.
   reset has ended. An access accepted on that first edge is held and
   performed by the core after the reset.
 - A transfer offered from the first cycle after a reset pin rises is
-  accepted within six edges of the port's clock, provided the logic behind
-  the port has room.
+  accepted by the sixth edge of the port's clock after the pin rises,
+  provided the logic behind the port has room.
 
 An access between the clocks passes through the five phases below. The table
 gives the outcome of a reset asserted in each phase. "Both" means both resets
