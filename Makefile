@@ -31,6 +31,7 @@ include metal/metal.mk
 include low_power/source.mk
 include low_power/low_power.mk
 include low_power/verify.mk
+include reset/reset.mk
 include scripts/power.mk
 include scripts/power_estimate.mk
 
@@ -54,7 +55,7 @@ all: cases-check model-test bench-all bench-alt place layout_picture layout mani
      eco-layout eco-manifest eco-final-checks fast-layout fast-manifest fast-final-checks eco-views eco-views-manifest \
      compact-layout compact-manifest compact-final-checks metal-layout metal-manifest metal-final-checks \
      metal-unit-test metal-unit-test_bad low-power-layout low-power-manifest low-power-final-checks \
-     low-power-port-trace low-power-held-set-test
+     low-power-port-trace low-power-held-set-test reset-held-access-test
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -128,10 +129,10 @@ signoff: layout eco-layout fast-layout eco-views compact-layout metal-layout low
 	$(MAKE) compact-final-checks || status=1; \
 	$(MAKE) metal-final-checks || status=1; \
 	$(MAKE) low-power-final-checks || status=1; \
-	$(MAKE) low-power-port-trace low-power-held-set-test low-power-bank-reads || status=1; \
+	$(MAKE) low-power-port-trace low-power-held-set-test low-power-bank-reads reset-held-access-test || status=1; \
 	$(MAKE) eco-checks_bad spares_bad fast-checks_bad eco-views-checks_bad compact-checks_bad metal-checks_bad || status=1; \
 	$(MAKE) low-power-checks_bad low-power-port-trace_bad low-power-held-set-test_bad low-power-activity_bad \
-	    low-power-bank-reads_bad || status=1; \
+	    low-power-bank-reads_bad reset-held-access-test_bad || status=1; \
 	$(MAKE) -j4 metal-mutants || status=1; \
 	$(MAKE) run-tables || status=1; \
 	exit $$status
@@ -168,7 +169,7 @@ test: ci
 CI_SERIAL_STEPS := model-test cases-check ci-sources
 CI_BENCH_STEPS  := signoff-quick signoff-quick-eco signoff-quick-fast signoff-quick-compact signoff-quick-metal \
                    metal-unit-test metal-unit-test_bad signoff-quick-low-power low-power-port-trace-short \
-                   low-power-held-set-test
+                   low-power-held-set-test reset-held-access-test reset-held-access-test_bad
 CI_LAYOUT_STEPS := place check_flow check_floorplan check_fanout \
                    fit_latency check_gating_synth signoff-early equivalence \
                    fast-place fast-ci-checks signoff-early-fast eco-views-ci \
@@ -176,7 +177,8 @@ CI_LAYOUT_STEPS := place check_flow check_floorplan check_fanout \
                    metal-ci-checks signoff-early-metal \
                    low-power-place low-power-ci-checks signoff-early-low-power
 CI_STEPS        := $(CI_SERIAL_STEPS) $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS)
-CI_SOURCES      := $(ECO_SRC)/patched $(COMPACT_SRC)/patched $(METAL_SRC)/patched $(LOW_POWER_SRC)/patched
+CI_SOURCES      := $(ECO_SRC)/patched $(FAST_SRC)/patched $(COMPACT_SRC)/patched $(METAL_SRC)/patched $(LOW_POWER_SRC)/patched \
+                   $(LOW_POWER_1_4_SRC)/patched
 CI_LOG_DIR      := build/ci
 
 .PHONY: ci-sources

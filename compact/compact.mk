@@ -4,15 +4,15 @@
 
 # The derivative is release 1.1's function on five two-port 512x16 hit
 # stores, laid out on an outline of its own at the standard grade's clock.
-# Its RTL is a copy of the 1.1 sources with compact/rtl.patch applied, and
-# its layout runs the stage scripts of the standard grade in a make of its
+# Its RTL is a copy of the 1.1 sources with compact/rtl.patch and the reset
+# handling of reset/rtl.patch applied, and its layout runs the stage scripts of the standard grade in a make of its
 # own, with its own floorplan script, the cell Liberty that sign-off times
 # with and the steps in compact/steps.
 
 COMPACT_DIR      := build/compact
 COMPACT_SRC      := $(COMPACT_DIR)/src
 COMPACT_STAMPS   := $(COMPACT_DIR)/stamps
-COMPACT_PATCH    := compact/rtl.patch
+COMPACT_PATCH    := compact/rtl.patch reset/rtl.patch
 COMPACT_STEPS    := compact/steps
 COMPACT_FUNC_SDC := constraints/zaratite_func.sdc
 COMPACT_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -38,7 +38,9 @@ $(COMPACT_SRC)/patched: $(COMPACT_STAMPS)/source.md5
 	@rm -rf $(COMPACT_SRC)
 	@mkdir -p $(COMPACT_SRC)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(COMPACT_SRC)/
-	patch -p1 -E --no-backup-if-mismatch -d $(COMPACT_SRC) < $(COMPACT_PATCH)
+	@for patch in $(COMPACT_PATCH); do \
+	    patch -p1 -E --no-backup-if-mismatch -d $(COMPACT_SRC) < $$patch || exit 1; \
+	done
 	@touch $@
 
 .PHONY: compact-source
@@ -95,7 +97,7 @@ $(COMPACT_REFERENCE): compact/reference_db.tcl $(ECO_FINAL_DB)
 # ----------------------------------------------------------------------------
 
 # The run that the derivative's tables name, and its sign-off folder
-COMPACT_RUN      ?= run 21
+COMPACT_RUN      ?= run 38
 COMPACT_SIGNOFF  := build/signoff/compact
 COMPACT_CHECKS   := build/checks/compact
 COMPACT_MANIFEST := doc/generated/manifest_compact.rst

@@ -1,27 +1,27 @@
 {
   "top": "zaratite",
   "files": [
-    "build/eco/src/rtl/reset_synchronizer.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/sram_2p_512x32.sv",
-    "build/eco/src/rtl/sram_1p_512x32.sv",
-    "build/eco/src/rtl/sram_1p_512x64.sv",
-    "build/eco/src/rtl/hit_writer.sv",
-    "build/eco/src/rtl/buffer_control.sv",
-    "build/eco/src/rtl/road_input.sv",
-    "build/eco/src/rtl/combination_generator.sv",
-    "build/eco/src/rtl/han_carlson_adder.sv",
-    "build/eco/src/rtl/fit_multiplier.sv",
-    "build/eco/src/rtl/fit_lane.sv",
-    "build/eco/src/rtl/chi_square.sv",
-    "build/eco/src/rtl/fitter.sv",
-    "build/eco/src/rtl/window_match.sv",
-    "build/eco/src/rtl/road_warrior.sv",
-    "build/eco/src/rtl/track_output.sv",
-    "build/eco/src/rtl/axi_slave.sv",
-    "build/eco/src/rtl/revision_tie.sv",
-    "build/eco/src/rtl/config_registers.sv",
-    "build/eco/src/rtl/zaratite.sv"
+    "build/fast/src/rtl/reset_synchronizer.sv",
+    "build/fast/src/rtl/clock_gate.sv",
+    "build/fast/src/rtl/sram_2p_512x32.sv",
+    "build/fast/src/rtl/sram_1p_512x32.sv",
+    "build/fast/src/rtl/sram_1p_512x64.sv",
+    "build/fast/src/rtl/hit_writer.sv",
+    "build/fast/src/rtl/buffer_control.sv",
+    "build/fast/src/rtl/road_input.sv",
+    "build/fast/src/rtl/combination_generator.sv",
+    "build/fast/src/rtl/han_carlson_adder.sv",
+    "build/fast/src/rtl/fit_multiplier.sv",
+    "build/fast/src/rtl/fit_lane.sv",
+    "build/fast/src/rtl/chi_square.sv",
+    "build/fast/src/rtl/fitter.sv",
+    "build/fast/src/rtl/window_match.sv",
+    "build/fast/src/rtl/road_warrior.sv",
+    "build/fast/src/rtl/track_output.sv",
+    "build/fast/src/rtl/axi_slave.sv",
+    "build/fast/src/rtl/revision_tie.sv",
+    "build/fast/src/rtl/config_registers.sv",
+    "build/fast/src/rtl/zaratite.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,7 +51,7 @@
   "bench": {
     "top": "zaratite_tb",
     "files": [
-      "build/eco/src/tb/zaratite_tb.sv"
+      "build/fast/src/tb/zaratite_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -2,13 +2,17 @@
 # fast.mk  The faster grade: release 1.1's function closed at 7.561 ns
 # ============================================================================
 
-# The faster grade is a new layout of the release 1.1 sources, with the same
-# outline and pins. Its synthesis and layout run the stage scripts of the
-# standard grade in a make of their own, with the grade's constraints, the
-# cell Liberty that sign-off times with, and the grade's own flow steps in
-# fast/steps. Releases 1.0 and 1.1 are built as before.
+# The faster grade is a new layout of the release 1.1 sources with the
+# reset handling of reset/rtl.patch, in the same outline and pins. Its
+# synthesis and layout run the stage scripts of the standard grade in a make
+# of their own, with the grade's constraints, the cell Liberty that sign-off
+# times with, and the grade's own flow steps in fast/steps. Releases 1.0 and
+# 1.1 are built as before.
 
 FAST_DIR      := build/fast
+FAST_SRC      := $(FAST_DIR)/src
+FAST_STAMPS   := $(FAST_DIR)/stamps
+FAST_PATCH    := reset/rtl.patch
 FAST_FUNC_SDC := constraints/zaratite_fast_func.sdc
 FAST_FLOW_SDC := constraints/zaratite_fast_flow.sdc
 FAST_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -18,11 +22,34 @@ FAST_INPUTS   := $(sort $(wildcard $(FAST_STEPS)/*.tcl)) flow/fanout_tree.tcl ec
 FAST_DB       := $(FAST_DIR)/final.odb
 FAST_HANDOFF  := $(FAST_DIR)/handoff
 
-# The RTL is release 1.1's, as make writes it for the ECO, and the pins are
-# those of the 1.1 abstract.
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+$(FAST_STAMPS)/source.md5: $(ECO_SRC)/patched $(FAST_PATCH) FORCE
+	@mkdir -p $(FAST_STAMPS)
+	@md5sum $(sort $(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/tb/*)) $(FAST_PATCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FAST_SRC)/patched: $(FAST_STAMPS)/source.md5
+	@rm -rf $(FAST_SRC)
+	@mkdir -p $(FAST_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(FAST_SRC)/
+	patch -p1 -E --no-backup-if-mismatch -d $(FAST_SRC) < $(FAST_PATCH)
+	@touch $@
+
+.PHONY: fast-source
+
+fast-source: $(FAST_SRC)/patched
+
+# ----------------------------------------------------------------------------
+# Synthesis and layout
+# ----------------------------------------------------------------------------
+
+# The pins are those of the 1.1 abstract.
 FAST_MAKE = FLOW_PIN_REFERENCE=$(FAST_PINS) $(MAKE) --no-print-directory -o $(FAST_PINS) \
     FLOW_DIR=$(FAST_DIR) \
-    RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
+    RTL_FILES="$$(ls $(FAST_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
     SYNTH_SDC=$(FAST_FUNC_SDC) \
     FLOW_SDC=$(FAST_FLOW_SDC) \
     MODE_SDCS="$(FAST_FUNC_SDC) constraints/zaratite_shift.sdc" \
@@ -32,19 +59,19 @@ FAST_MAKE = FLOW_PIN_REFERENCE=$(FAST_PINS) $(MAKE) --no-print-directory -o $(FA
 
 .PHONY: fast-synth fast-place fast-route fast-finish fast-layout
 
-fast-synth: $(ECO_SRC)/patched $(FAST_PINS)
+fast-synth: $(FAST_SRC)/patched $(FAST_PINS)
 	$(FAST_MAKE) synth
 
-fast-place: $(ECO_SRC)/patched $(FAST_PINS)
+fast-place: $(FAST_SRC)/patched $(FAST_PINS)
 	$(FAST_MAKE) place
 
-fast-route: $(ECO_SRC)/patched $(FAST_PINS)
+fast-route: $(FAST_SRC)/patched $(FAST_PINS)
 	$(FAST_MAKE) route
 
-fast-finish: $(ECO_SRC)/patched $(FAST_PINS)
+fast-finish: $(FAST_SRC)/patched $(FAST_PINS)
 	$(FAST_MAKE) finish
 
-fast-layout: $(ECO_SRC)/patched $(FAST_PINS)
+fast-layout: $(FAST_SRC)/patched $(FAST_PINS)
 	$(FAST_MAKE) layout
 
 # ----------------------------------------------------------------------------
@@ -69,7 +96,7 @@ fast-baseline: eco-layout
 # ----------------------------------------------------------------------------
 
 # The run that the faster grade's tables name, and its sign-off folder
-FAST_RUN       ?= run 17
+FAST_RUN       ?= run 37
 FAST_SIGNOFF   := build/signoff/fast
 FAST_CHECKS    := build/checks/fast
 FAST_MANIFEST  := doc/generated/manifest_fast.rst
@@ -141,12 +168,10 @@ fast-tables: fast-manifest
 # stitched netlist with the RTL.
 .PHONY: signoff-quick-fast signoff-early-fast fast-ci-checks
 
-# The faster grade's RTL and bench are release 1.1's, and the bench runs the
-# RTL without delays, so its bench, coverage and mutants would repeat those
-# of signoff-quick-eco cycle for cycle, with only another period number. CI
-# runs them once, on release 1.1; the full sign-off runs them on each level.
-signoff-quick-fast: $(ECO_SRC)/patched
-	signoff run signoff/zaratite_fast.toml --only lock,design --out $(SIGNOFF_DIR)/quick_fast
+# The faster grade's RTL differs from release 1.1's in its reset handling,
+# so CI runs its bench. Its coverage and mutants run in the full sign-off.
+signoff-quick-fast: $(FAST_SRC)/patched
+	signoff run signoff/zaratite_fast.toml --only lock,design,bench --out $(SIGNOFF_DIR)/quick_fast
 
 signoff-early-fast: fast-place
 	signoff run signoff/zaratite_fast.toml --early $(FAST_DIR)/06_detail_place.def --out $(SIGNOFF_DIR)/early_fast

@@ -62,14 +62,14 @@ endef
 # before BENCH PASS. Mutants are built without it, so that the comparison
 # alone judges them.
 LOW_POWER_ACTIVITY     := low_power/activity_monitor.sv
-LOW_POWER_TRACE_1_4    := $(METAL_SRC)/tb/zaratite_tb.sv low_power/port_trace.sv
+LOW_POWER_TRACE_1_4    := $(LOW_POWER_1_4_SRC)/tb/zaratite_tb.sv low_power/port_trace.sv
 LOW_POWER_TRACE_MUTANT := $(LOW_POWER_SRC)/tb/zaratite_tb.sv low_power/port_trace.sv
 LOW_POWER_TRACE_1_5    := $(LOW_POWER_TRACE_MUTANT) $(LOW_POWER_ACTIVITY)
 
 .PHONY: low-power-trace-benches low-power-port-trace low-power-port-trace-short low-power-port-trace_bad
 
-low-power-trace-benches: $(LOW_POWER_SRC)/patched
-	$(call low_power_two_benches,zaratite_tb,$(LOW_POWER_TRACE)/1_4,$(METAL_SRC)/rtl,$(LOW_POWER_TRACE_1_4),$(LOW_POWER_TRACE)/1_5,$(LOW_POWER_SRC)/rtl,$(LOW_POWER_TRACE_1_5))
+low-power-trace-benches: $(LOW_POWER_SRC)/patched $(LOW_POWER_1_4_SRC)/patched
+	$(call low_power_two_benches,zaratite_tb,$(LOW_POWER_TRACE)/1_4,$(LOW_POWER_1_4_SRC)/rtl,$(LOW_POWER_TRACE_1_4),$(LOW_POWER_TRACE)/1_5,$(LOW_POWER_SRC)/rtl,$(LOW_POWER_TRACE_1_5))
 
 low-power-port-trace: low-power-trace-benches
 	@rm -f $(LOW_POWER_TRACE)/1_4/runs/times.txt $(LOW_POWER_TRACE)/1_5/runs/times.txt
@@ -193,8 +193,8 @@ LOW_POWER_HELD_1_4     := $(LOW_POWER_HELD_BENCH)
 LOW_POWER_HELD_MUTANT  := $(LOW_POWER_HELD_BENCH) $(LOW_POWER_HELD_MONITOR)
 LOW_POWER_HELD_1_5     := $(LOW_POWER_HELD_MUTANT) $(LOW_POWER_ACTIVITY)
 
-low-power-held-set-test: $(LOW_POWER_SRC)/patched
-	$(call low_power_two_benches,held_set_tb,$(LOW_POWER_HELD)/1_4,$(METAL_SRC)/rtl,$(LOW_POWER_HELD_1_4),$(LOW_POWER_HELD)/1_5,$(LOW_POWER_SRC)/rtl,$(LOW_POWER_HELD_1_5))
+low-power-held-set-test: $(LOW_POWER_SRC)/patched $(LOW_POWER_1_4_SRC)/patched
+	$(call low_power_two_benches,held_set_tb,$(LOW_POWER_HELD)/1_4,$(LOW_POWER_1_4_SRC)/rtl,$(LOW_POWER_HELD_1_4),$(LOW_POWER_HELD)/1_5,$(LOW_POWER_SRC)/rtl,$(LOW_POWER_HELD_1_5))
 	@for run in $(LOW_POWER_HELD_RUNS); do \
 	    echo "$(LOW_POWER_HELD)/1_4 held_set_tb $$run"; echo "$(LOW_POWER_HELD)/1_5 held_set_tb $$run"; \
 	done | $(LOW_POWER_RUN)

@@ -13,13 +13,13 @@ POWER_SIGNOFF_DIR := build/signoff
 # ----------------------------------------------------------------------------
 # The locked bench is built with a bound probe beside it, so neither the bench
 # nor the RTL copy is edited. Release 1.0 is built from rtl/ itself, and the
-# fast grade shares the RTL of release 1.1.
+# faster grade has a copy of its own, release 1.1's with the reset handling.
 
 POWER_PROBE := scripts/power_window_probe.sv
 
 POWER_SOURCE_base    := .
 POWER_SOURCE_metal   := $(METAL_SRC)
-POWER_SOURCE_fast    := $(ECO_SRC)
+POWER_SOURCE_fast    := $(FAST_SRC)
 POWER_SOURCE_compact := $(COMPACT_SRC)
 
 POWER_PERIOD_base    := 8.317
@@ -34,7 +34,7 @@ power-probe-base power-probe-metal power-probe-fast power-probe-compact: power-p
 
 $(POWER_DIR)/probe_base.log:    $(wildcard rtl/*.sv) tb/zaratite_tb.sv
 $(POWER_DIR)/probe_metal.log:   $(METAL_SRC)/patched
-$(POWER_DIR)/probe_fast.log:    $(ECO_SRC)/patched
+$(POWER_DIR)/probe_fast.log:    $(FAST_SRC)/patched
 $(POWER_DIR)/probe_compact.log: $(COMPACT_SRC)/patched
 
 $(POWER_DIR)/probe_%.log: $(POWER_PROBE) tb/bench.mk
@@ -67,7 +67,7 @@ POWER_FIGURES += over \(.workload_ns) ns"
 .PHONY: $(POWER_RUN_TARGETS)
 
 power-run-metal_fitting power-run-metal_loading: $(METAL_SRC)/patched
-power-run-fast_fitting:    $(ECO_SRC)/patched
+power-run-fast_fitting:    $(FAST_SRC)/patched
 power-run-compact_fitting: $(COMPACT_SRC)/patched
 
 $(POWER_RUN_TARGETS): power-run-%: signoff/zaratite_%.toml
