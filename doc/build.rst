@@ -23,9 +23,10 @@ The targets below build the layouts and their hand-off views.
    * - ``make``
      - Rebuilds every result from committed files: release 1.0 to GDS and
        its views, the ECO of release 1.1 and its views, the views of release
-       1.1.1, the faster grade and its views, the compact derivative and
-       its views, and release 1.4 and its views, with each release's own
-       final checks and manifest.
+       1.1.1, the faster grade (release 1.2.1) and its views, the compact
+       derivative (release 1.3.1) and its views, release 1.4 and its views,
+       and release 1.5.1 and its views, with each release's own final checks
+       and manifest, and the directed test of the reset handling.
    * - ``make layout``, ``make handoff``
      - Release 1.0 to GDS and its views in ``build/flow/handoff/``.
    * - ``make eco-layout``
@@ -35,20 +36,22 @@ The targets below build the layouts and their hand-off views.
      - Release 1.1.1, the standard grade's views written again from the 1.1
        database into ``build/eco_views/handoff/``.
    * - ``make fast-layout``
-     - The faster grade (release 1.2) to GDS and its views in
+     - The faster grade (release 1.2.1): the RTL copy (release 1.1's sources
+       with ``reset/rtl.patch``), its synthesis and layout, GDS and views in
        ``build/fast/handoff/``.
    * - ``make compact-layout``
-     - The compact derivative (release 1.3) to GDS and its views in
-       ``build/compact/handoff/``.
+     - The compact derivative (release 1.3.1): the RTL copy (release 1.1's
+       sources with ``compact/rtl.patch`` and ``reset/rtl.patch``), its
+       synthesis and layout, GDS and views in ``build/compact/handoff/``.
    * - ``make metal-layout``
      - Release 1.4, the metal-only change on the 1.1 database: the 1.4 RTL
        copy and its synthesis, the spare patch, the binding and routing of
        the changed nets, GDS and views in ``build/metal/handoff/``.
    * - ``make low-power-layout``
-     - Release 1.5: the 1.5 RTL copy (release 1.4's sources with
-       ``low_power/rtl.patch``), its synthesis and a new layout in the 1.1
-       outline with the 1.1 macro places and pins, GDS and views in
-       ``build/low_power/handoff/``.
+     - Release 1.5.1: the RTL copy (release 1.4's sources with
+       ``low_power/rtl.patch`` and ``reset/rtl.patch``), its synthesis and a
+       new layout in the 1.1 outline with the 1.1 macro places and pins, GDS
+       and views in ``build/low_power/handoff/``.
    * - ``make fast-baseline``
      - Release 1.1's layout timed at 7.561 ns (run 13).
    * - ``make revision-trial``
@@ -73,11 +76,12 @@ the targets below.
        layout (``signoff/zaratite.toml``, ``signoff/zaratite_eco.toml``,
        ``signoff/zaratite_fast.toml``, ``signoff/zaratite_compact.toml``,
        ``signoff/zaratite_metal.toml``, ``signoff/zaratite_low_power.toml``),
-       the own checks on each final database and set of views, release 1.5's
-       port-trace comparison, held-set test and bank-read check, the bad
-       inputs of the own checks and the mutants of release 1.4's new logic.
-       It writes the generated tables of the documents again from releases
-       1.1, 1.1.1, 1.2, 1.3, 1.4 and 1.5. A release run adds
+       the own checks on each final database and set of views, release
+       1.5.1's port-trace comparison, held-set test and bank-read check, the
+       directed test of the reset handling, the bad inputs of the own checks
+       and of that test, and the mutants of release 1.4's new logic. It
+       writes the generated tables of the documents again from releases 1.1,
+       1.1.1, 1.2.1, 1.3.1, 1.4 and 1.5.1. A release run adds
        ``SIGNOFF_FLAGS=--release``.
    * - ``make final-checks``, ``make eco-final-checks``
      - Fanout, latency, floorplan, reset, scan shift, clock gating and view
@@ -130,17 +134,23 @@ the targets below.
        folder (outside CI, about an hour each).
 
    * - ``make low-power-final-checks``, ``make low-power-checks_bad``
-     - Release 1.5's own checks on its routed database: latency, fanout,
+     - Release 1.5.1's own checks on its routed database: latency, fanout,
        floorplan and scan, reset X check, scan shift through every chain,
        gating against its own table (specification, section 20.4), ties and
        spares, view read-back and agreement, worst paths, abstract against
        1.1. The second target runs each check on its bad inputs.
+   * - ``make reset-held-access-test``, ``make reset-held-access-test_bad``
+     - The directed bench of AXI4-Lite accesses held through or cut by
+       resets, on the sources of releases 1.2.1, 1.3.1 and 1.5.1, where all
+       12 runs must pass, and on the same sources without ``reset/rtl.patch``,
+       where every run must fail on one of its checks.
    * - ``make low-power-port-trace``, ``make low-power-port-trace-short``,
        ``make low-power-port-trace_bad``
-     - Every bench run (or two short ones, for CI) on the 1.4 and the 1.5
-       RTL, with every output port compared in every ``clk`` cycle, IDENTITY's
-       read data aside. The third target must see it fail on a gate enable
-       one cycle late and on six damaged traces.
+     - Every bench run (or two short ones, for CI) on the 1.4 and the 1.5.1
+       RTL, both with ``reset/rtl.patch``, with every output port compared
+       in every ``clk`` cycle, IDENTITY's read data aside. The third target
+       must see it fail on a gate enable one cycle late and on six damaged
+       traces.
    * - ``make low-power-held-set-test``, ``make low-power-held-set-test_bad``,
        ``make low-power-activity_bad``
      - The directed test of a held set rewritten while idle and of a core
@@ -148,14 +158,14 @@ the targets below.
        invalidation mutants. The last target makes the activity monitor fail
        on five mutants that only waste power.
    * - ``make low-power-bank-reads``, ``make low-power-bank-reads_bad``
-     - Release 1.5's power while fitting with the constant banks charged for
+     - Release 1.5.1's power while fitting with the constant banks charged for
        their counted reads, against the goal of 29.4 mW.
    * - ``make low-power-drc-extra``
-     - Sign-off's drc with the kit's extra rules on release 1.5's GDS, in
-       its own output folder (run 33, outside CI, 29 minutes with the
-       layout).
+     - Sign-off's drc with the kit's extra rules on the standard grade's
+       GDS, in its own output folder (run 33 on release 1.5, outside CI, 29
+       minutes with the layout; not run on release 1.5.1).
    * - ``make low-power-recovery-trial``
-     - Run 31's trial of the sizing lever: release 1.5's layout with
+     - Run 31's trial of the sizing lever: the standard grade's layout with
        ``low_power/trials/power_recovery.tcl`` in place of the last step
        before antennas, then sign-off's power, electrical and slack checks in
        folders of their own (run 34, outside CI, 5 minutes; not taken into

@@ -219,16 +219,16 @@ run named. The faster grade's window is the same cycles at 7.561 ns.
 Layout                                          Whole workload      While fitting
 ==============================================  ==================  ==================
 Standard grade, release 1.4 (1.1's layout)      18.13 mW (run 24)   39.14 mW (run 29)
-Standard grade at lower power, release 1.5      11.23 mW (run 31)   21.38 mW (run 31)
-Faster grade, release 1.2                       19.98 mW (run 17)   43.30 mW (run 29)
-Compact derivative, release 1.3                 17.75 mW (run 21)   38.57 mW (run 29)
+Standard grade at lower power, release 1.5.1    11.43 mW (run 36)   21.73 mW (run 36)
+Faster grade, release 1.2.1                     19.82 mW (run 37)   42.95 mW (run 37)
+Compact derivative, release 1.3.1               17.52 mW (run 38)   38.34 mW (run 38)
 ==============================================  ==================  ==================
 
-Release 1.5's constant banks read in only 14.8% of the cycles while fitting,
-and sign-off's power check then charges them too little. With the reads
-counted and priced at the banks' read energy, release 1.5 draws 23.45 mW
-while fitting, and the chip should budget on that figure. Release 1.5's IR
-drop at its power is 0.061% (run 31).
+Release 1.5.1's constant banks read in only 14.8% of the cycles while
+fitting, and sign-off's power check then charges them too little. With the
+reads counted and priced at the banks' read energy, release 1.5.1 draws
+23.81 mW while fitting, and the chip should budget on that figure. Release
+1.5.1's IR drop at its power is 0.054% (run 36).
 
 
 7 Scan and test
@@ -398,15 +398,16 @@ chip keeps the 1.1 slot and routing above the block.
 11 Grades
 =========
 
-The block comes in two grades of the same function: the standard grade at a
-core clock of 8.317 ns (releases 1.0, 1.1 and 1.1.1) and the faster grade at
-7.561 ns (release 1.2, specification section 16). The faster grade is a new
-layout of the release 1.1 RTL, not a change of the 1.1 layout. Both have the
+The block comes in two grades: the standard grade at a core clock of 8.317
+ns (releases 1.0 to 1.5.1) and the faster grade at 7.561 ns (releases 1.2
+and 1.2.1, specification sections 16 and 21). The faster grade is a new
+layout of the release 1.1 RTL, release 1.2.1 with the reset handling of
+the interface specification, section 7, not a change of the 1.1 layout. Both have the
 same outline, 2266.11 x 1510.74 um, and the same pins in the same places, on
 the same layers and in the same order, so the chip places either grade in
-the same slot with the same routing above it. Software sees no difference:
-both read IDENTITY as 0x5A530011, and both fit one combination every 7
-cycles with a fit latency of 17 cycles.
+the same slot with the same routing above it. The faster grade reads
+IDENTITY as 0x5A530011, as release 1.1 does, and both grades fit one
+combination every 7 cycles with a fit latency of 17 cycles.
 
 The chip chooses a grade by the core clock it runs. A chip whose ``clk`` is
 8.317 ns or slower takes the standard grade's views, and one that runs
@@ -433,7 +434,7 @@ Grade                          Built by, into                       Manifest
 =============================  ===================================  ==========================================
 Standard, release 1.1.1        ``make eco-views``,                  ``doc/generated/manifest_1_1_1.rst``
                                ``build/eco_views/handoff/``
-Faster, release 1.2            ``make fast-layout``,                ``doc/generated/manifest_fast.rst``
+Faster, release 1.2.1          ``make fast-layout``,                ``doc/generated/manifest_fast.rst``
                                ``build/fast/handoff/``
 =============================  ===================================  ==========================================
 
@@ -489,8 +490,8 @@ The faster grade's Liberty read-back by port group follows.
 12 Compact derivative
 =====================
 
-The compact derivative (release 1.3, specification section 18) is release
-1.1's function on five two-port 512x16 hit stores, laid out on an outline of
+The compact derivative (releases 1.3 and 1.3.1, specification sections 18
+and 21) is release 1.1's function on five two-port 512x16 hit stores, laid out on an outline of
 its own at the standard grade's clocks and port budgets (section 5). Software
 cannot tell it from release 1.1: IDENTITY reads 0x5A530011, throughput and
 fit latency are the same, and the register map is unchanged. The chip knows
@@ -530,19 +531,21 @@ The derivative's Liberty read-back by port group follows.
 .. include:: generated/liberty_timing_compact.rst
 
 
-13 Release 1.5
-==============
+13 Releases 1.5 and 1.5.1
+=========================
 
 Release 1.5 (specification, section 20) is the standard grade at lower power
-while fitting. It has release 1.1's outline, pins, pin order, layers and
+while fitting, and release 1.5.1 is release 1.5 with the reset handling of
+the interface specification, section 7 (specification, section 21), laid
+out again in the same slot. Release 1.5.1's views replace release 1.5's. It has release 1.1's outline, pins, pin order, layers and
 macro places, and its abstract's pins and outline equal release 1.1's, so the
 chip takes it in the standard grade's slot with the same routing above it.
 At its ports it behaves as release 1.4 cycle for cycle, with the standard
 grade's port budgets, and IDENTITY reads 0x5A530015. Its netlist, parasitics
 and Liberty views describe a layout of their own, so the chip takes release
-1.5's views together and never mixes them with release 1.4's. It passed
-the release run of all six levels from a clean checkout of commit d144208
-(run 35).
+1.5's views together and never mixes them with release 1.4's. Release 1.5
+passed the release run of all six levels from a clean checkout of commit
+d144208 (run 35), and release 1.5.1 its level's sign-off in run 36.
 
 The views are built by ``make low-power-layout`` into
 ``build/low_power/handoff/`` and listed in their own manifest, against

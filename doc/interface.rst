@@ -239,8 +239,14 @@ revision 0x11 (specification, sections 16 and 18). The revision counts releases,
 7:4 and the minor release in bits 3:0, so release 1.1 reads 0x11, release
 1.4 reads 0x14 and release 1.5 reads 0x15. Release 1.5 is release 1.4 at
 lower power, and at its ports and registers it behaves as release 1.4 cycle
-for cycle, IDENTITY aside (specification, section 20). Releases 1.1 to 1.3 read STATUS bit 4 as 0, and software
-relies on ``track_stall`` only where the revision is 0x14 or later. IDENTITY
+for cycle, IDENTITY aside (specification, section 20). Releases 1.2.1, 1.3.1
+and 1.5.1 read the revision of releases 1.2, 1.3 and 1.5. They differ from
+them only in the reset handling of section 7, which releases 1.0 to 1.5 do
+not meet for an access that the core performs in its first cycle after a
+core reset, or for readies waiting when a core reset starts
+(specification, section 21). Releases 1.1, 1.2, 1.2.1, 1.3 and 1.3.1 read
+STATUS bit 4 as 0, and software relies on ``track_stall`` only where the
+revision is 0x14 or later. IDENTITY
 does not depend on any reset. Release 1.0 has no IDENTITY register and answers
 an access to 0x001C with DECERR, so software reads 0x001C first and takes a
 DECERR as release 1.0. It compares the block code and the variant for

@@ -35,7 +35,10 @@ release 1.4's function at lower power in the 1.1 slot, passed its level's
 sign-off in run 31 (commit 8e9edc9) and its level's sign-off with the
 release bars from a clean checkout of commit af549a0 in run 32, and the
 release run 35 of all six levels from a clean checkout of commit d144208
-(SIGNOFF PASS at all six levels).
+(SIGNOFF PASS at all six levels). Releases 1.5.1, 1.2.1 and 1.3.1 add the
+reset handling of the interface specification, section 7, to the standard
+grade, the faster grade and the compact derivative, and passed their
+levels' sign-off in runs 36, 37 and 38 (commit 9a01f76).
 The runs are listed in the run summary.
 
 
@@ -201,7 +204,7 @@ The faster grade is limited by the read of the two-port hit stores. The macro
 takes 6.934 ns from its clock to its data at the slow corner, and with the
 0.8 ns SRAM clock lead the capture registers at the pins keep 0.621 ns. The
 road warrior compare (+0.697 ns) and the fit-lane accumulate (+0.709 ns)
-come next, as the worst-path table of run 17 shows. Power rises with the
+come next, as run 17's worst paths showed. Power rises with the
 clock, by 10.3%.
 
 Release 1.1's layout timed at 7.561 ns failed only the core reset's recovery,
@@ -388,7 +391,41 @@ lanes cost (0.13 ns in release 1.5), where it keeps +0.621 ns. Neither was
 changed.
 
 
-8 Closed
+8 Releases 1.2.1, 1.3.1 and 1.5.1
+=================================
+
+Releases 1.2.1, 1.3.1 and 1.5.1 are the faster grade, the compact derivative
+and the standard grade with the reset handling of ``reset/rtl.patch``
+(specification, section 21). Each was laid out again by its own target in
+the outline, pins and macro places of the release that it follows, and
+passed its level's full sign-off in runs 36, 37 and 38 (commit 9a01f76).
+Their figures against those of releases 1.5, 1.2 and 1.3 are listed below,
+from the runs named. Power is sign-off's figure over each level's window.
+
+===============================  ====================  ====================  ====================  ====================  ====================  ====================
+Figure                           1.5 (run 31)          1.5.1 (run 36)        1.2 (run 17)          1.2.1 (run 37)        1.3 (run 21)          1.3.1 (run 38)
+===============================  ====================  ====================  ====================  ====================  ====================  ====================
+Setup, func                      +0.656 ns             +0.851 ns             +0.621 ns             +0.782 ns             +0.885 ns             +0.626 ns
+Limiting path                    lane accumulate       hit store counter     SRAM read             SRAM read             lane accumulate       road warrior compare
+Hold, slow / fast                +0.271 / +0.109 ns    +0.149 / +0.068 ns    +0.270 / +0.098 ns    +0.210 / +0.096 ns    +0.138 / +0.052 ns    +0.307 / +0.100 ns
+Power                            21.38 mW, fitting     21.73 mW, fitting     19.98 mW, workload    19.82 mW, workload    17.75 mW, workload    17.52 mW, workload
+Bank reads counted               23.45 mW              23.81 mW
+Cells synthesized / placed       26,860 / 41,969       26,904 / 40,554       25,177 / 38,936       25,216 / 37,592       25,042 / 36,120       25,026 / 36,767
+Core utilization, routed         57.3%                 57.0%                 55.4%                 55.0%                 55.8%                 55.9%
+IR drop                          0.061%                0.054%                0.066%                0.061%                0.056%                0.098%
+Views against sign-off           -0.032 to +0.018 ns   -0.038 to +0.021 ns   -0.041 to +0.022 ns   -0.029 to +0.016 ns   -0.036 to +0.033 ns   -0.028 to +0.022 ns
+===============================  ====================  ====================  ====================  ====================  ====================  ====================
+
+The patch adds no register and no clock gate. Each layout is a new run of
+the same scripts, so its placement and repair differ throughout from the
+earlier one, and the limiting slacks moved by up to 0.26 ns either way.
+The derivative's worst path is now the road warrior compare, where a
+``nor4_1`` stage takes 1.25 ns into 52 fF, and its hold at the fast corner
+left the repair target. The directed test of the reset handling and its
+bad inputs are described in the record of runs 36 to 38.
+
+
+9 Closed
 ========
 
 The specification, reference model, protocol models and RTL with clock
@@ -427,15 +464,22 @@ of its ports with release 1.4's in every ``clk`` cycle of every bench run
 while idle and of a core reset across a held set's fill, the count of the
 bank reads, and review findings P1 to P8.
 
+Releases 1.5.1, 1.2.1 and 1.3.1 are closed with the reset handling of
+``reset/rtl.patch``, its directed test on the three blocks' sources
+(``make reset-held-access-test``) and its bad inputs, the three layouts,
+their level sign-off (runs 36 to 38), their own final checks and bad
+inputs, and release 1.5.1's port-trace comparison and held-set test against
+release 1.4's sources with the same patch.
 
-9 Open items
-============
+
+10 Open items
+=============
 
 No check fails, so ``tb/pending`` is empty. The items below are limits of
 what was run and weaknesses that no check fails on, each with its reason.
 
-9.1 What was not run or not checked
------------------------------------
+10.1 What was not run or not checked
+------------------------------------
 
 - The IR drop is fed at the block's own pins, so the chip's grid above them
   is not in the figure.
@@ -451,7 +495,8 @@ what was run and weaknesses that no check fails on, each with its reason.
   against the main rules' 590, 46 minutes) and once on release 1.4's GDS
   (run 24, ``make metal-drc-extra``, 51 minutes), and once on release
   1.5's GDS (run 33, ``make low-power-drc-extra``, 29 minutes). All three
-  left 0 markers.
+  left 0 markers. They were not run on the GDS of releases 1.5.1, 1.2.1 and
+  1.3.1.
   Release 1.4's base layers are release 1.1's, so the standard grade's
   layout has no marker under them either. Releases 1.0 and 1.2 were checked
   with the main rules alone, as at a release.
@@ -520,8 +565,8 @@ what was run and weaknesses that no check fails on, each with its reason.
   came within 1 mW of sign-off's, but its registers read about 3 mW low and
   its logic about 3 mW high, so it judged the levers by difference only.
 
-9.2 Weaknesses and margins
---------------------------
+10.2 Weaknesses and margins
+---------------------------
 
 - The four control mutants that survive cannot be seen at the ports within
   the specification. Run 05 lists them, and runs 11, 17 and 21 found the
@@ -568,25 +613,33 @@ what was run and weaknesses that no check fails on, each with its reason.
 - An AXI access accepted on the same ``aclk`` edge at which a core reset is
   first seen is held and served after that reset (interface specification,
   section 7).
-- The derivative's hold slack at the fast corner is +0.052 ns, the flow's
-  repair target, on the ``clk`` to ``aclk`` read data into the AXI slave.
+- Release 1.5.1's hold slack at the fast corner is +0.068 ns, 18 ps over
+  the flow's repair target, on the scan input of a counter register from
+  its neighbour in the chain.
+- IDENTITY reads the same revision in releases 1.5.1, 1.2.1 and 1.3.1 as in
+  releases 1.5, 1.2 and 1.3, so software cannot tell from it whether the
+  reset handling of section 8 is in place.
+- The directed reset bench reaches phases 2 and 3 of an access with the
+  table read alone, because a register access or a table write is taken
+  and acknowledged in one ``clk`` cycle. Its bad inputs are the three
+  trees without the whole patch. The assertion's change was seen to fail
+  once, on a tree built by hand with the generator's change alone, and
+  that tree is not among the make target's bad inputs.
 - Sign-off's power check charges a bank for about q squared of its reads
-  when it reads in a fraction q of the cycles. Release 1.5's banks read in
-  14.8% of the window, and its sign-off figure of 21.38 mW is 2.07 mW
+  when it reads in a fraction q of the cycles. Release 1.5.1's banks read in
+  14.8% of the window, and its sign-off figure of 21.73 mW is 2.07 mW
   optimistic against the reads counted and priced at the Liberty's read
-  energy (23.45 mW, ``make low-power-bank-reads``), which leaves out the
+  energy (23.81 mW, ``make low-power-bank-reads``), which leaves out the
   address and data pins' share, under 0.05 mW a bank.
-- Release 1.5 fills the 1.1 outline to 57.3% after routing, and its
+- Release 1.5.1 fills the 1.1 outline to 57.0% after routing, and its
   floorplan check allows 5 points about 53% where the other levels allow 3.
   Its lane regions are a third of the bank wide, not a quarter as in 1.1, so
   they reach past their own slice of the bank.
-- Four of sign-off's mutant survivors on release 1.5 lie in its new logic
-  and only waste power (a fit that reuses its set writing the held words in
+- Four of sign-off's mutant survivors on releases 1.5 and 1.5.1 lie in the
+  logic that release 1.5 added and only waste power (a fit that reuses its set writing the held words in
   one lane, a datapath gate held open, the held set invalidated in every
   cycle after a table write, bank A reading past its last step). No port
   shows them, so the project's activity monitor stands for a test of them.
-- Release 1.5's setup slack of +0.656 ns is 0.13 ns under release 1.4's on
-  the lane accumulate, and its fast-corner hold of +0.109 ns is 17 ps under.
 - The derivative's layout flow times scan enable against half the period,
   as the standard grade's constraints give it, so the flow's own worst setup
   path is one that no mode has. Sign-off times scan enable in shift mode

@@ -217,3 +217,15 @@ fast-checks_bad: fast-layout
 fast-picture: fast-layout flow/final_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FAST_DIR)/final.def PICTURE_PNG=doc/layout_fast.png PICTURE_WIDTH=640 \
 	    openroad -exit -no_init flow/final_picture.tcl > $(FAST_DIR)/readme_picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Kit's extra DRC rules
+# ----------------------------------------------------------------------------
+
+# Sign-off's drc with the kit's extra rules, once on the faster grade's final
+# GDS. It runs on one core for most of an hour, so it runs by hand and
+# outside CI.
+.PHONY: fast-drc-extra
+
+fast-drc-extra: fast-layout
+	signoff run signoff/zaratite_fast_extra_rules.toml --only drc --out $(SIGNOFF_DIR)/fast_extra_rules

@@ -63,13 +63,13 @@ low-power-picture: low-power-layout flow/final_picture.tcl
 	    openroad -exit -no_init flow/final_picture.tcl > $(LOW_POWER_DIR)/readme_picture.log 2>&1
 
 # ----------------------------------------------------------------------------
-# Own checks of release 1.5
+# Own checks of release 1.5.1
 # ----------------------------------------------------------------------------
 
-# The run that the tables of release 1.5 name, and its sign-off folder. The
+# The run that the tables of release 1.5.1 name, and its sign-off folder. The
 # view agreement and the worst paths read the parasitics and slacks of a
 # sign-off run on the same layout, by default the whole one.
-LOW_POWER_RUN_NAME ?= run 31
+LOW_POWER_RUN_NAME ?= run 36
 LOW_POWER_SIGNOFF  ?= build/signoff/low_power
 LOW_POWER_CHECKS   := build/checks/low_power
 LOW_POWER_MANIFEST := doc/generated/manifest_1_5.rst
@@ -175,7 +175,7 @@ low-power-manifest-check: low-power-layout metal-layout scripts/manifest.py
 	@echo "low-power-manifest-check: the views of release 1.5 match $(LOW_POWER_MANIFEST)"
 
 # ----------------------------------------------------------------------------
-# Continuous integration of release 1.5
+# Continuous integration of release 1.5.1
 # ----------------------------------------------------------------------------
 
 # The command's source checks, the flow through detailed placement with the
@@ -202,7 +202,7 @@ low-power-ci-checks: low-power-place
 	$(LOW_POWER_MAKE) equivalence $(LOW_POWER_EQUIVALENCE)
 
 # ----------------------------------------------------------------------------
-# Bad inputs of release 1.5's own checks
+# Bad inputs of release 1.5.1's own checks
 # ----------------------------------------------------------------------------
 
 # The floorplan script must stop on lane regions half as wide, and on a 1.1

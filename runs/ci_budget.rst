@@ -4,16 +4,18 @@ CI budget by step
 
 Continuous integration runs ``make ci``, which runs the reference model's
 tests, checks the generated cases, runs the sign-off command's lock and
-design checks on all six levels, its bench on releases 1.0, 1.1, 1.3, 1.4
-and 1.5 and its coverage and mutant checks on release 1.4, the layout flow
-through detailed placement of both grades and the derivative with the
-floorplan, fanout, flow, latency and clock gating checks, the metal-only
-change of release 1.4 on the 1.1 database with its spare, chain and
-equivalence checks, the cycle-exact test of release 1.4's register unit
-with its mutants, release 1.5's placement in the 1.1 slot with its checks,
+design checks on all six levels, its bench on releases 1.0, 1.1, 1.2.1,
+1.3.1, 1.4 and 1.5.1 and its coverage and mutant checks on release 1.4, the
+layout flow through detailed placement of both grades and the derivative
+with the floorplan, fanout, flow, latency and clock gating checks, the
+metal-only change of release 1.4 on the 1.1 database with its spare, chain
+and equivalence checks, the cycle-exact test of release 1.4's register unit
+with its mutants, release 1.5.1's placement in the 1.1 slot with its checks,
 its port-trace comparison with release 1.4 on two short runs and its
-held-set test, the sign-off command's early check on each placed or changed
-layout, and the equivalence of each stitched netlist with its RTL.
+held-set test, the directed test of the reset handling on the sources of
+releases 1.2.1, 1.3.1 and 1.5.1 and on the same sources without
+``reset/rtl.patch``, the sign-off command's early check on each placed or
+changed layout, and the equivalence of each stitched netlist with its RTL.
 The faster grade's and the derivative's placements take their pins from
 release 1.1's abstract, so CI builds releases 1.0 and 1.1 on the way, and
 release 1.4 starts from the 1.1 database that CI has then built. It also
@@ -25,17 +27,16 @@ manifest and to 1.1's files, and runs the SPEF comparison's own cases.
 =================
 
 What two levels would repeat on the same files runs once. The faster grade's
-RTL and bench are release 1.1's, and the bench runs the RTL without delays,
-so its bench, coverage and mutants at 7.561 ns repeat those of release
-1.1 cycle for cycle and test nothing that the 1.1 run does not. CI runs only
-its lock and design checks. The derivative's RTL differs from 1.1's in the
-hit store, so CI runs its bench. Release 1.4's RTL is release 1.1's with one
+RTL is release 1.1's with the reset handling of ``reset/rtl.patch``, so CI
+runs its bench. The derivative's RTL differs from 1.1's in the hit store
+and the reset handling, so CI runs its bench too. Release 1.4's RTL is release 1.1's with one
 register added, and 1.1's is 1.0's with IDENTITY added, so CI runs the
 coverage and mutants once, on release 1.4, and the bench on each of the
 three. Release 1.5's RTL differs from 1.4's in the fitter and the SRAM
 wrappers, so CI runs its bench, and its coverage and mutants run in the full
-sign-off (run 31: 99.48% of lines, 98.01% of branches, 28 of 30 and 16 of 20
-mutants caught).
+sign-off (run 36: 99.10% of lines, 97.70% of branches, 28 of 30 and 16 of 20
+mutants caught), as do those of the faster grade and the derivative (runs
+37 and 38: 30 of 30 and 16 of 20).
 
 
 2 Left out of CI
@@ -44,7 +45,7 @@ mutants caught).
 The following are left out of CI for time, and ``make signoff`` runs all of
 them:
 
-- the coverage and mutants of releases 1.0, 1.1, 1.3 and 1.5,
+- the coverage and mutants of releases 1.0, 1.1, 1.2.1, 1.3.1 and 1.5.1,
 - release 1.5's port-trace comparison on all 13 bench runs and the bad
   inputs of its comparison, held-set test and activity monitor (about 12
   minutes),
@@ -61,9 +62,9 @@ them:
 ========
 
 CI runs in two lanes once the reference model's tests, the generated cases
-and the patched source copies of releases 1.1, 1.3 and 1.4 are done. The
-bench lane runs sign-off's lock, design and bench checks of the five
-levels and the unit test of release 1.4, which read the source copies
+and the patched source copies are done. The bench lane runs sign-off's
+lock, design and bench checks of the six levels, the unit test of release
+1.4 and the directed test of the reset handling, which read the source copies
 alone; the layout lane runs the flow, the metal stage and their checks. The
 bench lane's make holds the source copies as up to date, so it never
 evaluates a content stamp that the layout lane may be writing, and a
@@ -86,37 +87,42 @@ placement took 395 s against 278 s at a5e4432. The same steps in one lane
 had taken 21 min 20 s (1,280 s) at commit 55d0ecb, and 24 min 58 s at
 commit 4ef2ac2 beside release run 28's sign-off.
 
-The times below are those of commit 68e3d13's run.
+A clean checkout of commit 9a01f76 with an empty HOME passed all 35 steps
+in 8 min 44 s (524 s), with the layout lane in 521 s and the bench lane in
+442 s, while sign-off power runs, the kit's DRC and own checks of other
+folders ran on the machine. The times below are those of that run.
 
 ======================  ======================================================  ======================================================================  =======
 Lane                    Step                                                    What it runs                                                            Seconds
 ======================  ======================================================  ======================================================================  =======
-first                   ``model-test``, ``cases-check``, ``ci-sources``         reference model's tests, generated cases, the patched source copies           4
-bench                   ``signoff-quick``                                       release 1.0: lock, design, bench                                             44
-bench                   ``signoff-quick-eco``                                   release 1.1: the same checks                                                 53
-bench                   ``signoff-quick-fast``                                  release 1.2: lock and design                                                  4
-bench                   ``signoff-quick-compact``                               release 1.3: lock, design, bench                                             53
-bench                   ``signoff-quick-metal``                                 release 1.4: lock, design, bench, coverage, mutants                         198
-bench                   ``metal-unit-test``, ``metal-unit-test_bad``            release 1.4's register unit, cycle by cycle, and its five mutants            84
-bench                   ``signoff-quick-low-power``                             release 1.5: lock, design, bench                                             60
-bench                   ``low-power-port-trace-short``                          the ``axi`` and ``core_reset`` runs on the 1.4 and 1.5 RTL, every           149
+first                   ``model-test``, ``cases-check``, ``ci-sources``         reference model's tests, generated cases, the patched source copies           2
+bench                   ``signoff-quick``                                       release 1.0: lock, design, bench                                             23
+bench                   ``signoff-quick-eco``                                   release 1.1: the same checks                                                 24
+bench                   ``signoff-quick-fast``                                  release 1.2.1: the same checks                                               26
+bench                   ``signoff-quick-compact``                               release 1.3.1: the same checks                                               24
+bench                   ``signoff-quick-metal``                                 release 1.4: lock, design, bench, coverage, mutants                         120
+bench                   ``metal-unit-test``, ``metal-unit-test_bad``            release 1.4's register unit, cycle by cycle, and its five mutants            40
+bench                   ``signoff-quick-low-power``                             release 1.5.1: lock, design, bench                                           26
+bench                   ``low-power-port-trace-short``                          the ``axi`` and ``core_reset`` runs on the 1.4 and 1.5.1 RTL, every          64
                                                                                 output port compared in every cycle
-bench                   ``low-power-held-set-test``                             the held-set test on both RTLs, its sweep's reach and their traces           58
-layout                  ``place`` and its checks                                release 1.0 through detailed placement, with the flow, floorplan,            79
+bench                   ``low-power-held-set-test``                             the held-set test on both RTLs, its sweep's reach and their traces           21
+bench                   ``reset-held-access-test``, ``_bad``                    the directed reset test on the three patched source trees, and on            74
+                                                                                the same trees without the patch, where every run must fail
+layout                  ``place`` and its checks                                release 1.0 through detailed placement, with the flow, floorplan,            36
                                                                                 fanout, latency and gating checks
-layout                  ``signoff-early``, ``equivalence``                      release 1.0's early sign-off and equivalence                                 72
-layout                  ``fast-place``                                          releases 1.0 and 1.1 to their views (for the pins), the faster grade        341
+layout                  ``signoff-early``, ``equivalence``                      release 1.0's early sign-off and equivalence                                 33
+layout                  ``fast-place``                                          releases 1.0 and 1.1 to their views (for the pins), the faster grade        164
                                                                                 through detailed placement
-layout                  ``fast-ci-checks``, ``signoff-early-fast``              the faster grade's checks, equivalence and early sign-off                    88
-layout                  ``eco-views-ci``                                        release 1.1.1's views, their manifest and the SPEF comparison's cases        50
-layout                  ``compact-place``                                       the derivative through detailed placement, and the 1.1 database for          80
+layout                  ``fast-ci-checks``, ``signoff-early-fast``              the faster grade's checks, equivalence and early sign-off                    43
+layout                  ``eco-views-ci``                                        release 1.1.1's views, their manifest and the SPEF comparison's cases        25
+layout                  ``compact-place``                                       the derivative through detailed placement, and the 1.1 database for          32
                                                                                 its pin order
-layout                  ``compact-ci-checks``, ``signoff-early-compact``        the derivative's checks, equivalence and early sign-off                      78
-layout                  ``metal-ci-checks``                                     release 1.4's synthesis and metal stage on the 1.1 database, its             84
+layout                  ``compact-ci-checks``, ``signoff-early-compact``        the derivative's checks, equivalence and early sign-off                      38
+layout                  ``metal-ci-checks``                                     release 1.4's synthesis and metal stage on the 1.1 database, its             44
                                                                                 spare, floorplan and chain checks, equivalence with the 1.4 RTL
-layout                  ``signoff-early-metal``                                 release 1.4's early sign-off on the changed layout                           80
-layout                  ``low-power-place``                                     release 1.5's synthesis and placement in the 1.1 slot                        83
-layout                  ``low-power-ci-checks``, ``signoff-early-low-power``    release 1.5's floorplan, fanout, latency, gating and equivalence            103
+layout                  ``signoff-early-metal``                                 release 1.4's early sign-off on the changed layout                           36
+layout                  ``low-power-place``                                     release 1.5.1's synthesis and placement in the 1.1 slot                      27
+layout                  ``low-power-ci-checks``, ``signoff-early-low-power``    release 1.5.1's floorplan, fanout, latency, gating and equivalence           43
                                                                                 checks and its early sign-off
-Total                   33 steps                                                bench lane 703 s, layout lane 1,138 s, wall time                          1,142
+Total                   35 steps                                                bench lane 442 s, layout lane 521 s, wall time                              524
 ======================  ======================================================  ======================================================================  =======

@@ -45,6 +45,9 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 33   d144208   1.5 extra DRC rules    n/a       n/a      n/a         n/a       0      807,831      33_low_power_extra_rules.rst
 34   d144208   1.5 sizing trial       +0.389    0        +0.116      0         n/a    n/a          34_sizing_trial.rst
 35   d144208   release 1.5, PASS      +0.656    0        +0.109      0         0      807,831      35_release.rst
+36   9a01f76   1.5.1 sign-off, PASS   +0.851    0        +0.068      0         0      797,051      36_reset_handling.rst
+37   9a01f76   1.2.1 sign-off, PASS   +0.782    0        +0.096      0         0      731,713      36_reset_handling.rst
+38   9a01f76   1.3.1 sign-off, PASS   +0.626    0        +0.100      0         0      724,608      36_reset_handling.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -112,3 +115,6 @@ left out again from its committed target; its WNS and hold are sign-off's.
 Run 35 is the release run of all six levels from one clean checkout of
 commit d144208; every level passed, every own check and bad input was as
 expected and the work tree stayed clean.
+Runs 36, 37 and 38 are the full sign-off of releases 1.5.1, 1.2.1 and
+1.3.1, each laid out again with the reset handling of ``reset/rtl.patch``
+from an empty build folder; their WNS and hold are sign-off's.

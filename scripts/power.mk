@@ -198,7 +198,7 @@ low-power-bank-reads: $(BANK_DIR)/probe_low_power.log $(BANK_DIR)/probe_metal.lo
 	python3 scripts/bank_read_power.py --probe $(BANK_DIR)/probe_metal.log --liberty $(BANK_LIBERTY) \
 	    --signoff $(POWER_SIGNOFF_DIR)/power_metal_fitting --label "release 1.4"
 	python3 scripts/bank_read_power.py --probe $(BANK_DIR)/probe_low_power.log --liberty $(BANK_LIBERTY) \
-	    --signoff $(BANK_SIGNOFF) --goal $(BANK_GOAL) --label "release 1.5"
+	    --signoff $(BANK_SIGNOFF) --goal $(BANK_GOAL) --label "release 1.5.1"
 
 # Release 1.4's counts charged to the 1.5 layout must miss the goal, and a
 # probe log without its bench verdict must be refused.
@@ -226,5 +226,5 @@ power-tables: scripts/power_breakdown.py
 	$(MAKE) --no-print-directory power-run-metal_fitting
 	$(POWER_BREAKDOWN) --run "run 29, release 1.4 while fitting" --power $(call power_table_run,1_4) \
 	    --netlist $(call power_table_netlist,1_4) --output doc/generated/power_1_4.rst --command "make power-tables"
-	$(POWER_BREAKDOWN) --run "$(LOW_POWER_RUN_NAME), release 1.5 while fitting" --power $(LOW_POWER_SIGNOFF) \
+	$(POWER_BREAKDOWN) --run "$(LOW_POWER_RUN_NAME), release 1.5.1 while fitting" --power $(LOW_POWER_SIGNOFF) \
 	    --netlist $(LOW_POWER_DIR)/final.v --output doc/generated/power_1_5.rst --command "make power-tables"

@@ -1,5 +1,5 @@
 # ============================================================================
-# zaratite_low_power.toml  Sign-off of release 1.5, in the 1.1 slot
+# zaratite_low_power.toml  Sign-off of release 1.5.1, in the 1.1 slot
 # ============================================================================
 
 include = "signoff/zaratite_low_power_common.toml"

@@ -1,5 +1,5 @@
 # ============================================================================
-# zaratite_low_power_common.toml  Release 1.5 sign-off settings, any window
+# zaratite_low_power_common.toml  Release 1.5.1 sign-off settings, any window
 # ============================================================================
 
 include = "signoff/zaratite_low_power.limits.toml"

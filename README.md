@@ -10,64 +10,51 @@ tracks before they leave on the 64-bit track port. The specification is in
 [doc/interface.rst](doc/interface.rst) and the notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed block, release 1.1](doc/layout.png)
+![Routed standard grade, release 1.5.1](doc/layout_low_power.png)
 
-The block comes in two grades of one function and a compact derivative. The
-standard grade (release 1.1, with its views from release 1.1.1) runs at
-8.317 ns. The faster grade (release 1.2) runs at 7.561 ns in the same outline
-and pins, which lets the chip place either grade in the same slot. The compact
-derivative (release 1.3) carries release 1.1's function on five 512x16 hit
-stores at the standard grade's clock, on an outline of its own that is 18%
-smaller. Release 1.4 adds STATUS bit 4 `track_stall` to the standard grade,
-wired on the spare cells of the routed 1.1 layout in the metal layers alone.
-Releases 1.0 to 1.3 passed the full sign-off run from a clean checkout, the
-last one in run 23 (commit d0c99a5, SIGNOFF PASS at all four levels).
-Release 1.4 passed its full sign-off in run 24, and the release run of all
-five levels from a clean checkout in run 28 (commit 55d0ecb, SIGNOFF PASS at
-all five levels). Release 1.5 is release 1.4's function at lower power while
-fitting, laid out again in the 1.1 outline, pins and macro places: it holds
-each road's constant set in the lanes instead of reading both banks for
-every fit, and gates the registers that change once a fit. It passed its
-full sign-off in run 31 at 21.38 mW while fitting, against release 1.4's
-39.14 mW and a goal of 29.4 mW, and the release run of all six levels from
-a clean checkout in run 35 (commit d144208, SIGNOFF PASS at all six
-levels).
+The block comes in two grades of one function and a compact derivative,
+each laid out with its own flow and signed off. The standard grade (release
+1.5.1) runs at 8.317 ns and fits at 21.73 mW, against a goal of 29.4 mW:
+it holds each road's constant set in the lanes and gates the registers that
+change once a fit. The faster grade (release 1.2.1) runs at 7.561 ns in the
+same outline and pins, which lets the chip place either grade in the same
+slot. The compact derivative (release 1.3.1) carries the function of
+release 1.1 on five 512x16 hit stores at the standard grade's clock, on an
+outline of its own that is 18% smaller. These three releases serve an AXI4-Lite
+access held through a core reset, and withdraw the slave's readies inside
+a core reset, as the interface specification gives in section 7. They
+follow releases 1.5, 1.2 and 1.3, which did not, in the same outline, pins
+and macro places. They passed their level's sign-off in runs 36, 37 and 38
+(commit 9a01f76, SIGNOFF PASS). The earlier releases, from 1.0 on, are
+listed below and compared in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-The standard grade's figures below are from run 11 (commit 3d17b24) and the
-faster grade's from run 17 (commit da46174), which the release runs 18
-(commit 84a2aa9) and 20 (commit 1b9c0ae) reproduced byte for byte in their
-layouts. The derivative's figures are from run 21 (commit 50c4f93) and
-release 1.4's from run 24 (commit 6fe2259). The release run 28 (commit
-55d0ecb) rebuilt all five layouts from a clean checkout to the same final
-DEF checksums, and the release run 35 (commit d144208) all six. Release
-1.5's figures are from run 31 (commit 8e9edc9), and
-the power while fitting of the released layouts from run 29 (commit
-a738d27). A row that names another run takes its figures from that
-run.
+The figures below are from runs 36, 37 and 38 (commit 9a01f76), each
+level's full sign-off with the layout built from an empty folder. Those of
+the earlier releases are in [doc/releases.rst](doc/releases.rst).
 
-| target | specification | standard grade, release 1.1 | faster grade, release 1.2 | compact derivative, release 1.3 | standard grade, release 1.4 | standard grade at lower power, release 1.5 |
-|---|---|---|---|---|---|---|
-| core clock | 8.317 ns (standard), 7.561 ns (faster), setup at slow 1.08 V 125 C with 5% OCV and 250 ps | setup slack +0.678 ns (func), +13.02 ns (shift) | +0.621 ns (func), +14.39 ns (shift) | +0.885 ns (func), +15.97 ns (shift) | +0.676 ns (func), +13.02 ns (shift) | +0.656 ns (func), +16.37 ns (shift) |
-| hold | slow and fast corners, 50 ps | +0.324 ns slow, +0.126 ns fast | +0.270 ns slow, +0.098 ns fast | +0.138 ns slow, +0.052 ns fast | +0.324 ns slow, +0.126 ns fast | +0.271 ns slow, +0.109 ns fast |
-| AXI4-Lite clock | half the core clock, synchronous | 16.634 ns, met in both modes | 15.122 ns, met in both modes | 16.634 ns, met in both modes | 16.634 ns, met in both modes | 16.634 ns, met in both modes |
-| port budgets | road 65%, hits 45%, tracks 40%, AXI half period | met at both corners | met at both corners | met at both corners | met at both corners | met at both corners |
-| throughput | 7.0 cycles per fit | 7.000 | 7.000 | 7.000 | 7.000 | 7.000 |
-| fit latency | at most 20 cycles | 17 cycles on the final netlist | 17 cycles | 17 cycles | 17 cycles | 17 cycles |
-| fitter fanout | at most 24 sink pins | 19 on the final database | 18 | 18 | 19 | 19 |
-| outline | 3:2, 53% at RTL freeze | 2266.11 x 1510.74 um die, 53.1% at freeze, 55.3% routed | 1.1's die and pins (frozen check and abstract comparison), 55.4% routed | 2047.12 x 1364.75 um die, 53.0% at freeze, 55.8% routed, pins in 1.1's order | 1.1's die, pins, pin order and base layers (frozen check), abstract LEF byte for byte 1.1's | 1.1's die, pins, pin order and macro places (frozen check), 57.3% routed |
-| cells | about 27,400 (corrected from 31,000), at most 55,000 | 25,149 synthesized, 39,774 placed | 25,177 synthesized, 38,936 placed | 25,042 synthesized, 36,120 placed | 25,138 synthesized, 39,774 placed (1.1's, 9 spares now used, none added) | 26,860 synthesized, 41,969 placed |
-| clock gating | throughout | 114 gates, 5,304 of 6,781 registers (78.2%) | the same | the same | 114 gates, 5,304 of 6,782 registers (78.2%) | 180 gates, 7,059 of 7,568 registers (93.3%) |
-| scan | full scan | 8 chains, 6,781 flip-flops, shift simulated through every chain, 66 spare flip-flops in no chain | the same, 59 spare flip-flops | the same, 48 spare flip-flops | 8 chains, 6,782 flip-flops (chain 5 at 955), 65 spare flip-flops in no chain | 8 chains, shift simulated through every chain, 66 spare flip-flops in no chain |
-| static IR drop | within 3% per rail | 0.086% | 0.066% | 0.056% | 0.086% | 0.061% |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | the same | the same | the same | the same |
-| DRC, LVS | clean | 0 markers (main rules), LVS pass | 0 markers (main rules), LVS pass | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules, run 33), LVS pass |
-| power | release 1.5: at most 29.4 mW while fitting | 18.11 mW on the workload (clock 5.69 mW), 39.10 mW while fitting on release 1.0's layout | 19.98 mW, 43.30 mW while fitting at 7.561 ns | 17.75 mW, 38.57 mW while fitting | 18.13 mW, 39.14 mW while fitting | 21.38 mW while fitting (23.45 mW with the bank reads counted), 11.23 mW on the workload (clock 5.94 mW while fitting) |
-| hand-off views | Liberty at both corners, agreeing with sign-off | release 1.1.1 within 24 ps of sign-off's port slacks, at most 15 ps optimistic (run 19) | within 41 ps, at most 22 ps optimistic (run 17) | within 36 ps, at most 33 ps optimistic (run 21) | within 25 ps, at most 14 ps optimistic (run 24) | within 32 ps, at most 18 ps optimistic (run 31) |
+| target | specification | standard grade, release 1.5.1 | faster grade, release 1.2.1 | compact derivative, release 1.3.1 |
+|---|---|---|---|---|
+| core clock | 8.317 ns (standard), 7.561 ns (faster), setup at slow 1.08 V 125 C with 5% OCV and 250 ps | setup slack +0.851 ns (func), +16.56 ns (shift) | +0.782 ns (func), +14.59 ns (shift) | +0.626 ns (func), +15.64 ns (shift) |
+| hold | slow and fast corners, 50 ps | +0.149 ns slow, +0.068 ns fast | +0.210 ns slow, +0.096 ns fast | +0.307 ns slow, +0.100 ns fast |
+| AXI4-Lite clock | half the core clock, synchronous | 16.634 ns, met in both modes | 15.122 ns, met in both modes | 16.634 ns, met in both modes |
+| port budgets | road 65%, hits 45%, tracks 40%, AXI half period | met at both corners | met at both corners | met at both corners |
+| throughput | 7.0 cycles per fit | 7.000 | 7.000 | 7.000 |
+| fit latency | at most 20 cycles | 17 cycles on the final netlist | 17 cycles | 17 cycles |
+| fitter fanout | at most 24 sink pins | 19 on the final database | 18 | 17 |
+| outline | 3:2, 53% at RTL freeze | 1.1's die of 2266.11 x 1510.74 um, pins, pin order and macro places (frozen check), 57.0% routed | 1.1's die and pins (frozen check and abstract comparison), 55.0% routed | 2047.12 x 1364.75 um die, pins in 1.1's order, 55.9% routed |
+| cells | about 27,400 (corrected from 31,000), at most 55,000 | 26,904 synthesized, 40,554 placed | 25,216 synthesized, 37,592 placed | 25,026 synthesized, 36,767 placed |
+| clock gating | throughout | 180 gates, 7,059 of 7,568 registers (93.3%) | 114 gates, 5,304 of 6,781 registers (78.2%) | the same |
+| scan | full scan | 8 chains, shift simulated through every chain, 66 spare flip-flops in no chain | the same, 59 spare flip-flops | the same, 48 spare flip-flops |
+| static IR drop | within 3% per rail | 0.054% | 0.061% | 0.098% |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | the same | the same |
+| DRC, LVS | clean | 0 markers (main rules), LVS pass | 0 markers (main rules), LVS pass | 0 markers (main rules), LVS pass |
+| power | release 1.5: at most 29.4 mW while fitting | 21.73 mW while fitting (23.81 mW with the bank reads counted), 11.43 mW on the workload | 19.82 mW on the workload, 42.95 mW while fitting | 17.52 mW on the workload, 38.34 mW while fitting |
+| hand-off views | Liberty at both corners, agreeing with sign-off | within 38 ps of sign-off's port slacks, at most 21 ps optimistic | within 29 ps, at most 16 ps optimistic | within 28 ps, at most 22 ps optimistic |
 
 The figures come from sign-off, except fit latency, fanout, gating and scan,
-which the own final checks give (`make eco-final-checks`,
+which the own final checks give (`make low-power-final-checks`,
 `make fast-final-checks`, `make compact-final-checks`), and the layers, which
 `scripts/check_floorplan.py` gives. The planned size was corrected after the
 RTL freeze from the customer's estimate of 31,000 cells, because the fitter
@@ -98,42 +85,48 @@ Closed: the specification, reference model, protocol models, RTL with clock
 gating throughout, testbench, constraints, the flow from synthesis to GDS,
 the hand-off views with their read-back check, the integration notes, the
 release sign-off runs, the functional ECO of release 1.1, the faster grade,
-the compact derivative, the metal-only change of release 1.4 (run 24,
-compared with 1.1 in [doc/releases.rst](doc/releases.rst), section 6), and
-release 1.5's RTL, layout, level sign-off (run 31), release run (run 35),
-extra DRC rules (run 33), own final checks, the comparison of its ports with
-release 1.4's in every cycle of every bench run, and its held-set test
-(compared with 1.4 in
-[doc/releases.rst](doc/releases.rst), section 7). The full account, with the
-review findings that it closes, is in [doc/releases.rst](doc/releases.rst),
-section 8.
+the compact derivative, the metal-only change of release 1.4 and release
+1.5 at lower power, each compared with the release before it in
+[doc/releases.rst](doc/releases.rst). Releases 1.5.1, 1.2.1 and 1.3.1 are
+closed with the reset handling of `reset/rtl.patch`, its directed test on
+all three sources and its bad inputs, their layouts and level sign-off
+(runs 36 to 38), their own final checks and bad inputs, and release
+1.5.1's port-trace comparison and held-set test against release 1.4's
+sources with the same patch ([doc/releases.rst](doc/releases.rst), section
+8). The full account, with the review findings that it closes, is in
+section 9 of that document.
 
 Open: no check fails, so `tb/pending` is empty. What remains are limits of
 what was run and weaknesses that no check fails on, listed in full with
-their reasons in [doc/releases.rst](doc/releases.rst), section 9. The main
+their reasons in [doc/releases.rst](doc/releases.rst), section 10. The main
 ones follow.
 
+- The release run of all six levels from a clean checkout with releases
+  1.5.1, 1.2.1 and 1.3.1 in it is run 39 ([record](runs/39_release.rst)).
 - Sign-off's power check charges a bank that reads seldom too little, so
-  release 1.5's 21.38 mW is 2.07 mW optimistic; with the bank reads
-  counted (`make low-power-bank-reads`) the figure is 23.45 mW, also within
-  the goal. Release 1.5 fills the 1.1 outline to
-  57.3%, so its floorplan check allows 5 points about 53% in place of 3.
-
+  release 1.5.1's 21.73 mW is 2.07 mW optimistic; with the bank reads
+  counted (`make low-power-bank-reads`) the figure is 23.81 mW, also within
+  the goal. Release 1.5.1 fills the 1.1 outline to 57.0%, so its floorplan
+  check allows 5 points about 53% in place of 3.
 - The block carries no fill, so the kit's density rules, run once on
   release 1.4 ([run 27](runs/27_density.rst)), find every layer but GatPoly
-  under its minimum density; the chip's fill must bring them up. The extra
-  DRC rules ran on the compact derivative, on release 1.4, whose base
-  layers are 1.1's, and on release 1.5 (run 33), with no marker. The SRAMs
-  are black boxes to DRC and LVS, and the IR drop leaves out the chip's
-  grid above the block.
+  under its minimum density, and the chip's fill must bring them up. The
+  extra DRC rules ran with no marker on releases 1.3, 1.4 and 1.5, and were
+  not run on the layouts of releases 1.5.1, 1.2.1 and 1.3.1. The SRAMs are
+  black boxes to DRC and LVS, and the IR drop leaves out the chip's grid
+  above the block.
+- IDENTITY reads the same revision in releases 1.5.1, 1.2.1 and 1.3.1 as in
+  the releases that they follow, so software cannot tell from it whether
+  the reset handling is in place.
 - Four control mutants survive, because they cannot be seen at the ports
   within the specification.
 - The hand-off SPEF's capacitance on clock and port nets is 5.4% and 10.1%
   above sign-off's extraction, for a cause in the tool that was not found.
 - The revision trials ran sign-off's `frozen` check alone. Their function,
   timing, DRC and LVS were not checked, and none was run on the faster grade.
-- The derivative's hold slack at the fast corner (+0.052 ns) is at the
-  repair target, and CI does not run its coverage and mutants.
+- Release 1.5.1's hold slack at the fast corner (+0.068 ns) is 18 ps over
+  the repair target, and CI does not run the coverage and mutants of the
+  faster grade, the derivative and release 1.5.1.
 - Release 1.4's bench relies on the response timing it measures to meet a
   set and a clear of the new bit in one cycle, because the interface gives
   their outcome but not the cycle in which the core performs an access. A
@@ -147,15 +140,17 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the reference model's tests, the sign-off command's lock and design
-checks on every level, its bench on releases 1.0, 1.1, 1.3, 1.4 and 1.5 and
-its coverage and mutants on release 1.4, the layout flow through detailed
-placement of both grades, the derivative and release 1.5 with their own
-checks, the metal-only change of release 1.4 on the 1.1 database with its
-checks, release 1.5's port-trace comparison with release 1.4 on two short
-runs and its held-set test, and the early sign-off and equivalence of each
-placed layout, in two lanes after the source copies: the bench checks
-beside the layout steps. A clean checkout of 68e3d13 with an empty HOME
-passed all 33 steps in 19 min 2 s.
+checks on every level, its bench on releases 1.0, 1.1, 1.2.1, 1.3.1, 1.4
+and 1.5.1 and its coverage and mutants on release 1.4, the layout flow
+through detailed placement of both grades, the derivative and release
+1.5.1 with their own checks, the metal-only change of release 1.4 on the
+1.1 database with its checks, release 1.5.1's port-trace comparison with
+release 1.4 on two short runs and its held-set test, the directed test of
+the reset handling on three blocks' sources and its bad inputs, and the
+early sign-off and equivalence of each placed layout, in two lanes after
+the source copies: the bench checks beside the layout steps. A clean
+checkout of 9a01f76 with an empty HOME passed all 35 steps in 8 min 44 s,
+beside other runs on the machine.
 What each step runs, its time and what CI
 leaves out are in [runs/ci_budget.rst](runs/ci_budget.rst). `make signoff`
 runs the full sign-off on every level outside CI, and the other make targets
