@@ -113,7 +113,8 @@ the targets below.
        bench and the spare placement.
    * - ``make compact-drc-extra``
      - Sign-off's drc with the kit's extra rules on the derivative's GDS
-       (outside CI, over an hour).
+       (outside CI, 46 minutes on release 1.3 in run 21, 21 minutes on
+       release 1.3.1 beside run 38).
    * - ``make metal-final-checks``, ``make metal-checks_bad``
      - Release 1.4's own checks: latency, fanout, floorplan and scan with
        the used spares counted as logic, gating with the new register, scan shift through every chain traced from the 1.4 netlist,
@@ -162,8 +163,11 @@ the targets below.
        their counted reads, against the goal of 29.4 mW.
    * - ``make low-power-drc-extra``
      - Sign-off's drc with the kit's extra rules on the standard grade's
-       GDS, in its own output folder (run 33 on release 1.5, outside CI, 29
-       minutes with the layout; not run on release 1.5.1).
+       GDS, in its own output folder (outside CI, 25 minutes, on release
+       1.5 in run 33 and on release 1.5.1 beside run 36).
+   * - ``make fast-drc-extra``
+     - The same on the faster grade's GDS (outside CI, 24 minutes, on
+       release 1.2.1 beside run 37).
    * - ``make low-power-recovery-trial``
      - Run 31's trial of the sizing lever: the standard grade's layout with
        ``low_power/trials/power_recovery.tcl`` in place of the last step

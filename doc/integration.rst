@@ -537,15 +537,18 @@ The derivative's Liberty read-back by port group follows.
 Release 1.5 (specification, section 20) is the standard grade at lower power
 while fitting, and release 1.5.1 is release 1.5 with the reset handling of
 the interface specification, section 7 (specification, section 21), laid
-out again in the same slot. Release 1.5.1's views replace release 1.5's. It has release 1.1's outline, pins, pin order, layers and
-macro places, and its abstract's pins and outline equal release 1.1's, so the
-chip takes it in the standard grade's slot with the same routing above it.
-At its ports it behaves as release 1.4 cycle for cycle, with the standard
-grade's port budgets, and IDENTITY reads 0x5A530015. Its netlist, parasitics
-and Liberty views describe a layout of their own, so the chip takes release
-1.5's views together and never mixes them with release 1.4's. Release 1.5
-passed the release run of all six levels from a clean checkout of commit
-d144208 (run 35), and release 1.5.1 its level's sign-off in run 36.
+out again in the same slot. Release 1.5.1's views replace release 1.5's.
+Both have release 1.1's outline, pins, pin order, layers and macro places,
+and their abstracts' pins and outline equal release 1.1's, so the chip takes
+either in the standard grade's slot with the same routing above it. At its
+ports release 1.5 behaves as release 1.4 cycle for cycle, and release 1.5.1
+as release 1.4 with the same reset handling, with the standard grade's port
+budgets. Both read IDENTITY as 0x5A530015. Each release's netlist,
+parasitics and Liberty views describe a layout of its own, so the chip
+takes one release's views together and never mixes them with another's.
+Release 1.5 passed the release run of all six levels from a clean checkout
+of commit d144208 (run 35), and release 1.5.1 its level's sign-off in run
+36.
 
 The views are built by ``make low-power-layout`` into
 ``build/low_power/handoff/`` and listed in their own manifest, against

@@ -414,6 +414,7 @@ Cells synthesized / placed       26,860 / 41,969       26,904 / 40,554       25,
 Core utilization, routed         57.3%                 57.0%                 55.4%                 55.0%                 55.8%                 55.9%
 IR drop                          0.061%                0.054%                0.066%                0.061%                0.056%                0.098%
 Views against sign-off           -0.032 to +0.018 ns   -0.038 to +0.021 ns   -0.041 to +0.022 ns   -0.029 to +0.016 ns   -0.036 to +0.033 ns   -0.028 to +0.022 ns
+Kit's extra DRC rules            0 markers (run 33)    0 markers             not run               0 markers             0 markers (run 21)    0 markers
 ===============================  ====================  ====================  ====================  ====================  ====================  ====================
 
 The patch adds no register and no clock gate. Each layout is a new run of
@@ -495,14 +496,17 @@ what was run and weaknesses that no check fails on, each with its reason.
   against the main rules' 590, 46 minutes) and once on release 1.4's GDS
   (run 24, ``make metal-drc-extra``, 51 minutes), and once on release
   1.5's GDS (run 33, ``make low-power-drc-extra``, 29 minutes). All three
-  left 0 markers. They were not run on the GDS of releases 1.5.1, 1.2.1 and
-  1.3.1.
+  left 0 markers. They ran once more on the GDS of releases 1.5.1, 1.2.1
+  and 1.3.1 (``make low-power-drc-extra``, ``make fast-drc-extra``, ``make
+  compact-drc-extra``, 21 to 25 minutes each, record of runs 36 to 38),
+  also with 0 markers.
   Release 1.4's base layers are release 1.1's, so the standard grade's
   layout has no marker under them either. Releases 1.0 and 1.2 were checked
   with the main rules alone, as at a release.
-- Five (release 1.1) and four (release 1.2) of 22,751, and four of the
-  derivative's 22,111, compare points of the RTL check rest on random
-  cycles, not on a proof.
+- Five (release 1.1) and four (releases 1.2 and 1.2.1) of 22,751, four of
+  the derivative's 22,111 and four of release 1.5.1's 25,112 compare points
+  of the RTL check rest on random cycles, not on a proof. In releases 1.2.1,
+  1.3.1 and 1.5.1 they are bits of the road warrior's credit return window.
 - The netlist patch proves the changed unit's register inputs by SAT, but
   looks at the rest of the block by random patterns only. A change outside
   the unit that random patterns miss would be left to sign-off's equivalence

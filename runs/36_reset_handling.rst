@@ -142,6 +142,29 @@ spares (66, 59 and 48 groups, the numbers that the specification gives),
 pins against release 1.1 and the views' read-back and agreement (650 port
 slacks each, none over the 50 ps bound).
 
-What was not run: the kit's extra DRC rules and density rules on the three
-new GDS files, and a release run of all six levels from a clean checkout,
-which run 39 is.
+Sign-off's ``rtl`` check proved each netlist equal to its RTL but for four
+compare points of the road warrior's credit return window in each block,
+which rest on 20,000 random cycles.
+
+Extra DRC rules
+===============
+
+Sign-off's ``drc`` with the kit's extra rules ran once on each new GDS, in
+output folders of their own, beside the own checks (``signoff run
+signoff/zaratite_low_power_extra_rules.toml --only drc`` and its faster grade
+and derivative counterparts, which ``make low-power-drc-extra``, ``make
+fast-drc-extra`` and ``make compact-drc-extra`` run). Each ran 862 rules
+with 0 markers, 0 shapes missing and 0 cells differing between the GDS and
+the database:
+
+==============  ================================  ================================  ========
+Release         MD5 of final.def                  MD5 of zaratite.gds               Check
+==============  ================================  ================================  ========
+1.5.1           1e785d0b77638127f9c7cc0899bfaec8  e8cc1339830f9753497b8b57d6eb1eba  1,520 s
+1.2.1           c3c445236c36d102e8dcd41fee4147f9  ded376c0a30de8cd6fa599d28fe686ee  1,412 s
+1.3.1           3531126030ee6e88dfd1f687e8730620  c266992480d2a92e862bb5b0b621faab  1,284 s
+==============  ================================  ================================  ========
+
+What was not run: the density rules on the three new GDS files, which
+carry no fill as before, and a release run of all six levels from a clean
+checkout, which run 39 is.

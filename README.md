@@ -49,7 +49,7 @@ the earlier releases are in [doc/releases.rst](doc/releases.rst).
 | scan | full scan | 8 chains, shift simulated through every chain, 66 spare flip-flops in no chain | the same, 59 spare flip-flops | the same, 48 spare flip-flops |
 | static IR drop | within 3% per rail | 0.054% | 0.061% | 0.098% |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, TopMetal2 free | the same | the same |
-| DRC, LVS | clean | 0 markers (main rules), LVS pass | 0 markers (main rules), LVS pass | 0 markers (main rules), LVS pass |
+| DRC, LVS | clean | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass |
 | power | release 1.5: at most 29.4 mW while fitting | 21.73 mW while fitting (23.81 mW with the bank reads counted), 11.43 mW on the workload | 19.82 mW on the workload, 42.95 mW while fitting | 17.52 mW on the workload, 38.34 mW while fitting |
 | hand-off views | Liberty at both corners, agreeing with sign-off | within 38 ps of sign-off's port slacks, at most 21 ps optimistic | within 29 ps, at most 16 ps optimistic | within 28 ps, at most 22 ps optimistic |
 
@@ -111,10 +111,9 @@ ones follow.
 - The block carries no fill, so the kit's density rules, run once on
   release 1.4 ([run 27](runs/27_density.rst)), find every layer but GatPoly
   under its minimum density, and the chip's fill must bring them up. The
-  extra DRC rules ran with no marker on releases 1.3, 1.4 and 1.5, and were
-  not run on the layouts of releases 1.5.1, 1.2.1 and 1.3.1. The SRAMs are
-  black boxes to DRC and LVS, and the IR drop leaves out the chip's grid
-  above the block.
+  extra DRC rules, which sign-off leaves out, ran once on each release
+  from 1.3 on, with no marker. The SRAMs are black boxes to DRC and LVS,
+  and the IR drop leaves out the chip's grid above the block.
 - IDENTITY reads the same revision in releases 1.5.1, 1.2.1 and 1.3.1 as in
   the releases that they follow, so software cannot tell from it whether
   the reset handling is in place.
