@@ -547,8 +547,8 @@ budgets. Both read IDENTITY as 0x5A530015. Each release's netlist,
 parasitics and Liberty views describe a layout of its own, so the chip
 takes one release's views together and never mixes them with another's.
 Release 1.5 passed the release run of all six levels from a clean checkout
-of commit d144208 (run 35), and release 1.5.1 its level's sign-off in run
-36.
+of commit d144208 (run 35), and release 1.5.1 that of commit 7a5b952 (run
+39).
 
 The views are built by ``make low-power-layout`` into
 ``build/low_power/handoff/`` and listed in their own manifest, against

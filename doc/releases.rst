@@ -38,8 +38,9 @@ release run 35 of all six levels from a clean checkout of commit d144208
 (SIGNOFF PASS at all six levels). Releases 1.5.1, 1.2.1 and 1.3.1 add the
 reset handling of the interface specification, section 7, to the standard
 grade, the faster grade and the compact derivative, and passed their
-levels' sign-off in runs 36, 37 and 38 (commit 9a01f76).
-The runs are listed in the run summary.
+levels' sign-off in runs 36, 37 and 38 (commit 9a01f76), and the release
+run 39 of all six levels from a clean checkout of commit 7a5b952 (SIGNOFF
+PASS at all six levels). The runs are listed in the run summary.
 
 
 1 Release runs
@@ -135,6 +136,19 @@ checkout. The releases, their runs and their views are listed below.
      - ``make low-power-layout`` into ``build/low_power/handoff/``, written
        as 1.1.1's, with a manifest against 1.4 (integration notes, section
        13).
+   * - 1.5.1, 1.2.1, 1.3.1
+     - 7a5b952
+     - Run 39, SIGNOFF PASS for all six levels, every own check, bad input
+       and mutant as expected, the record compared, work tree clean. Runs
+       36, 37 and 38 were the full sign-off of each with ``--record``,
+       SIGNOFF PASS with 30 checks.
+     - The reset handling of the interface specification, section 7
+       (``reset/rtl.patch`` on the sources of releases 1.5, 1.2 and 1.3),
+       each block laid out again in its own outline, pins and macro places.
+       IDENTITY unchanged.
+     - ``make low-power-layout``, ``make fast-layout`` and ``make
+       compact-layout``, into the same folders as releases 1.5, 1.2 and
+       1.3, with their manifests (integration notes, sections 11 to 13).
 
 
 2 Release 1.1 against release 1.0
@@ -398,7 +412,9 @@ Releases 1.2.1, 1.3.1 and 1.5.1 are the faster grade, the compact derivative
 and the standard grade with the reset handling of ``reset/rtl.patch``
 (specification, section 21). Each was laid out again by its own target in
 the outline, pins and macro places of the release that it follows, and
-passed its level's full sign-off in runs 36, 37 and 38 (commit 9a01f76).
+passed its level's full sign-off in runs 36, 37 and 38 (commit 9a01f76)
+and the release run 39 of all six levels (commit 7a5b952), which rebuilt
+every layout byte for byte.
 Their figures against those of releases 1.5, 1.2 and 1.3 are listed below,
 from the runs named. Power is sign-off's figure over each level's window.
 
@@ -468,7 +484,8 @@ bank reads, and review findings P1 to P8.
 Releases 1.5.1, 1.2.1 and 1.3.1 are closed with the reset handling of
 ``reset/rtl.patch``, its directed test on the three blocks' sources
 (``make reset-held-access-test``) and its bad inputs, the three layouts,
-their level sign-off (runs 36 to 38), their own final checks and bad
+their level sign-off (runs 36 to 38), the release run (run 39), the kit's
+extra DRC rules on their GDS, their own final checks and bad
 inputs, and release 1.5.1's port-trace comparison and held-set test against
 release 1.4's sources with the same patch.
 

@@ -48,6 +48,7 @@ Run  Commit    Stage reached          WNS (ns)  TNS      Hold (ns)   Overflow  D
 36   9a01f76   1.5.1 sign-off, PASS   +0.851    0        +0.068      0         0      797,051      36_reset_handling.rst
 37   9a01f76   1.2.1 sign-off, PASS   +0.782    0        +0.096      0         0      731,713      36_reset_handling.rst
 38   9a01f76   1.3.1 sign-off, PASS   +0.626    0        +0.100      0         0      724,608      36_reset_handling.rst
+39   7a5b952   1.5.1, 1.2.1, 1.3.1    +0.626    0        +0.068      0         0      797,051      39_release.rst
 ===  ========  =====================  ========  =======  ==========  ========  =====  ===========  =======================
 
 Run 02's hold misses are all on SRAM inputs before the clock tree, which
@@ -117,4 +118,7 @@ commit d144208; every level passed, every own check and bad input was as
 expected and the work tree stayed clean.
 Runs 36, 37 and 38 are the full sign-off of releases 1.5.1, 1.2.1 and
 1.3.1, each laid out again with the reset handling of ``reset/rtl.patch``
-from an empty build folder; their WNS and hold are sign-off's.
+from an empty build folder; their WNS and hold are sign-off's. Run 39 is
+the release run of all six levels from one clean checkout of commit
+7a5b952; every level passed, and its row gives the worst WNS and hold of
+the three new releases and release 1.5.1's area.

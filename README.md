@@ -12,26 +12,29 @@ tracks before they leave on the 64-bit track port. The specification is in
 
 ![Routed standard grade, release 1.5.1](doc/layout_low_power.png)
 
-The block comes in two grades of one function and a compact derivative,
-each laid out with its own flow and signed off. The standard grade (release
-1.5.1) runs at 8.317 ns and fits at 21.73 mW, against a goal of 29.4 mW:
-it holds each road's constant set in the lanes and gates the registers that
+The block comes in two grades of one function and a compact derivative, each
+laid out with its own flow and signed off. The standard grade (release
+1.5.1) runs at 8.317 ns and fits at 21.73 mW, against a goal of 29.4 mW: it
+holds each road's constant set in the lanes and gates the registers that
 change once a fit. The faster grade (release 1.2.1) runs at 7.561 ns in the
 same outline and pins, which lets the chip place either grade in the same
-slot. The compact derivative (release 1.3.1) carries the function of
-release 1.1 on five 512x16 hit stores at the standard grade's clock, on an
-outline of its own that is 18% smaller. These three releases serve an AXI4-Lite
-access held through a core reset, and withdraw the slave's readies inside
-a core reset, as the interface specification gives in section 7. They
-follow releases 1.5, 1.2 and 1.3, which did not, in the same outline, pins
-and macro places. They passed their level's sign-off in runs 36, 37 and 38
-(commit 9a01f76, SIGNOFF PASS). The earlier releases, from 1.0 on, are
-listed below and compared in [doc/releases.rst](doc/releases.rst).
+slot. The compact derivative (release 1.3.1) carries the function of release
+1.1 on five 512x16 hit stores at the standard grade's clock, on an outline
+of its own that is 18% smaller. These three releases serve an AXI4-Lite
+access held through a core reset, and withdraw the slave's readies inside a
+core reset, as the interface specification gives in section 7. They follow
+releases 1.5, 1.2 and 1.3, which did not, in the same outline, pins and
+macro places. They passed their level's sign-off in runs 36, 37 and 38
+(commit 9a01f76, SIGNOFF PASS), and the release run of all six levels from a
+clean checkout in run 39 (commit 7a5b952, SIGNOFF PASS at all six levels).
+The earlier releases, from 1.0 on, are listed below and compared in
+[doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
 The figures below are from runs 36, 37 and 38 (commit 9a01f76), each
-level's full sign-off with the layout built from an empty folder. Those of
+level's full sign-off with the layout built from an empty folder, which the
+release run 39 (commit 7a5b952) rebuilt byte for byte. Those of
 the earlier releases are in [doc/releases.rst](doc/releases.rst).
 
 | target | specification | standard grade, release 1.5.1 | faster grade, release 1.2.1 | compact derivative, release 1.3.1 |
@@ -78,6 +81,7 @@ checkout with SIGNOFF PASS in the run given.
 | 1.3 | d0c99a5 | run 23, at four levels, work tree clean ([record](runs/23_release.rst)), after run 21 ([record](runs/21_compact.rst)) | the compact derivative, with five two-port 512x16 hit stores on its own outline | `make compact-layout` |
 | 1.4 | 55d0ecb | run 28, at five levels, work tree clean ([record](runs/28_release.rst)), after run 24 ([record](runs/24_metal.rst)) and the build fixes of runs 25 and 26 | STATUS bit 4 `track_stall` and IDENTITY 0x5A530014, on 9 spare cells of the 1.1 layout in the metal layers alone | `make metal-layout` |
 | 1.5 | d144208 | run 35, at six levels, work tree clean ([record](runs/35_release.rst)), after run 31 ([record](runs/31_low_power_tree.rst)) and the extra DRC rules of run 33 ([record](runs/33_low_power_extra_rules.rst)) | release 1.4's function at 21.38 mW while fitting, held constant sets and gated registers, laid out again in the 1.1 outline, pins and macro places, IDENTITY 0x5A530015 | `make low-power-layout` |
+| 1.5.1, 1.2.1, 1.3.1 | 7a5b952 | run 39, at six levels, work tree clean ([record](runs/39_release.rst)), after runs 36 to 38 and their extra DRC rules ([record](runs/36_reset_handling.rst)) | the standard grade, the faster grade and the compact derivative with the reset handling of `reset/rtl.patch`, each laid out again in its slot, IDENTITY unchanged | `make low-power-layout`, `make fast-layout`, `make compact-layout` |
 
 ## What is closed and what is open
 
@@ -85,15 +89,15 @@ Closed: the specification, reference model, protocol models, RTL with clock
 gating throughout, testbench, constraints, the flow from synthesis to GDS,
 the hand-off views with their read-back check, the integration notes, the
 release sign-off runs, the functional ECO of release 1.1, the faster grade,
-the compact derivative, the metal-only change of release 1.4 and release
-1.5 at lower power, each compared with the release before it in
+the compact derivative, the metal-only change of release 1.4 and release 1.5
+at lower power, each compared with the release before it in
 [doc/releases.rst](doc/releases.rst). Releases 1.5.1, 1.2.1 and 1.3.1 are
 closed with the reset handling of `reset/rtl.patch`, its directed test on
-all three sources and its bad inputs, their layouts and level sign-off
-(runs 36 to 38), their own final checks and bad inputs, and release
-1.5.1's port-trace comparison and held-set test against release 1.4's
-sources with the same patch ([doc/releases.rst](doc/releases.rst), section
-8). The full account, with the review findings that it closes, is in
+all three sources and its bad inputs, their layouts and level sign-off (runs
+36 to 38), the release run (run 39), their own final checks and bad inputs,
+and release 1.5.1's port-trace comparison and held-set test against release
+1.4's sources with the same patch ([doc/releases.rst](doc/releases.rst),
+section 8). The full account, with the review findings that it closes, is in
 section 9 of that document.
 
 Open: no check fails, so `tb/pending` is empty. What remains are limits of
@@ -101,8 +105,6 @@ what was run and weaknesses that no check fails on, listed in full with
 their reasons in [doc/releases.rst](doc/releases.rst), section 10. The main
 ones follow.
 
-- The release run of all six levels from a clean checkout with releases
-  1.5.1, 1.2.1 and 1.3.1 in it is run 39 ([record](runs/39_release.rst)).
 - Sign-off's power check charges a bank that reads seldom too little, so
   release 1.5.1's 21.73 mW is 2.07 mW optimistic; with the bank reads
   counted (`make low-power-bank-reads`) the figure is 23.81 mW, also within
