@@ -144,7 +144,9 @@ the targets below.
      - The directed bench of AXI4-Lite accesses held through or cut by
        resets, on the sources of releases 1.2.1, 1.3.1 and 1.5.1, where all
        12 runs must pass, and on the same sources without ``reset/rtl.patch``,
-       where every run must fail on one of its checks.
+       where every run must fail on one of its checks. The second target
+       also takes back each file of the patch alone on the standard grade's
+       sources, and the test that covers that file must fail.
    * - ``make low-power-port-trace``, ``make low-power-port-trace-short``,
        ``make low-power-port-trace_bad``
      - Every bench run (or two short ones, for CI) on the 1.4 and the 1.5.1

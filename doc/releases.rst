@@ -642,10 +642,9 @@ what was run and weaknesses that no check fails on, each with its reason.
   reset handling of section 8 is in place.
 - The directed reset bench reaches phases 2 and 3 of an access with the
   table read alone, because a register access or a table write is taken
-  and acknowledged in one ``clk`` cycle. Its bad inputs are the three
-  trees without the whole patch. The assertion's change was seen to fail
-  once, on a tree built by hand with the generator's change alone, and
-  that tree is not among the make target's bad inputs.
+  and acknowledged in one ``clk`` cycle. The change of each file of the
+  patch is taken back alone on the standard grade's tree only, not on the
+  faster grade's or the derivative's.
 - Sign-off's power check charges a bank for about q squared of its reads
   when it reads in a fraction q of the cycles. Release 1.5.1's banks read in
   14.8% of the window, and its sign-off figure of 21.73 mW is 2.07 mW

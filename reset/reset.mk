@@ -119,3 +119,53 @@ reset-held-access-test_bad: $(RESET_HELD_SOURCES)
 	    fi; \
 	done; done; \
 	[ $$status -eq 0 ] && echo "reset-held-access-test_bad: every test failed on every tree without the patch"
+	$(call reset_held_parts)
+
+# ----------------------------------------------------------------------------
+# Parts of the patch
+# ----------------------------------------------------------------------------
+
+# The standard grade's patched tree with one file of the patch taken back,
+# one tree a part: tree, file, the test that must fail on it, and a pattern
+# that its first failure line must hold. Each part must be caught by its
+# own test.
+RESET_HELD_PARTIAL := $(RESET_HELD_DIR)/partial
+RESET_HELD_PARTS   := idle:combination_generator.sv:phase1:response.2 \
+                      ready:axi_slave.sv:ready_withdrawn:readies.AW.1 \
+                      assertion:config_registers.sv:axi_reset_read:acknowledge_only_on_request
+
+define reset_held_parts
+	@for part in $(RESET_HELD_PARTS); do \
+	    tree=$$(echo $$part | cut -d: -f1); file=$$(echo $$part | cut -d: -f2); \
+	    rm -rf $(RESET_HELD_PARTIAL)/$$tree/rtl && mkdir -p $(RESET_HELD_PARTIAL)/$$tree; \
+	    cp -r $(LOW_POWER_SRC)/rtl $(RESET_HELD_PARTIAL)/$$tree/; \
+	    cp $(RESET_HELD_UNPATCHED)/low_power/rtl/$$file $(RESET_HELD_PARTIAL)/$$tree/rtl/$$file; \
+	    if cmp -s $(LOW_POWER_SRC)/rtl/$$file $(RESET_HELD_PARTIAL)/$$tree/rtl/$$file; then \
+	        echo "reset-held-access-test_bad: taking back $$file changed nothing"; exit 1; fi; \
+	done
+	@$(call reset_held_bench,$(RESET_HELD_PARTIAL),idle,$(RESET_HELD_PARTIAL)/idle/rtl) & first=$$!; \
+	$(call reset_held_bench,$(RESET_HELD_PARTIAL),ready,$(RESET_HELD_PARTIAL)/ready/rtl) & second=$$!; \
+	wait $$first; first_status=$$?; \
+	$(call reset_held_bench,$(RESET_HELD_PARTIAL),assertion,$(RESET_HELD_PARTIAL)/assertion/rtl); third_status=$$?; \
+	wait $$second; second_status=$$?; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ] && [ $$third_status -eq 0 ]
+	@for part in $(RESET_HELD_PARTS); do \
+	    echo "$(RESET_HELD_PARTIAL)/$$(echo $$part | cut -d: -f1) $$(echo $$part | cut -d: -f3)"; \
+	done | $(RESET_HELD_RUN) > $(RESET_HELD_PARTIAL)/results.txt
+	@status=0; \
+	for part in $(RESET_HELD_PARTS); do \
+	    tree=$$(echo $$part | cut -d: -f1); file=$$(echo $$part | cut -d: -f2); \
+	    test=$$(echo $$part | cut -d: -f3); pattern=$$(echo $$part | cut -d: -f4); \
+	    folder=$(RESET_HELD_PARTIAL)/$$tree; log=$$folder/runs/$$test.log; \
+	    result=$$(awk -v folder=$$folder -v test=$$test '$$1 == folder && $$2 == test { print $$3 }' $(RESET_HELD_PARTIAL)/results.txt); \
+	    first=$$(grep -m1 -e "^FAIL cycle" -e "Assertion failed" $$log 2> /dev/null | cut -c1-200); \
+	    if [ "$$result" = PASS ]; then \
+	        echo "reset-held-access-test_bad: $$test passed with $$file taken back"; status=1; \
+	    elif [ "$$result" != FAIL ] || ! echo "$$first" | grep -q "$$pattern"; then \
+	        tail -n 5 $$log 2> /dev/null; echo "reset-held-access-test_bad: $$test failed for another reason with $$file taken back"; status=1; \
+	    else \
+	        echo "reset-held-access-test_bad: $$file taken back, caught by $$test: $$first"; \
+	    fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "reset-held-access-test_bad: each part of the patch taken back alone was caught by its test"
+endef

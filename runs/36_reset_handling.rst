@@ -60,8 +60,19 @@ All 12 runs passed on the patched trees and all 12 failed on the trees
 without the patch, in 1 min 22 s for both targets. A tree with only the
 generator's change, built by hand once, failed ``axi_reset_read`` on the
 assertion ``acknowledge_only_on_request`` and ``ready_withdrawn`` on the
-bench's check of the readies, so each part of the patch is caught by a
-test; that tree is not among the make target's bad inputs. Release 1.5's
+bench's check of the readies. After run 39, ``make
+reset-held-access-test_bad`` also takes back each file of the patch alone
+on the standard grade's tree, and each is caught by its own test::
+
+   combination_generator.sv taken back, caught by phase1: FAIL cycle 239: map write, ...
+     response 2 data 00000000, expected response 0 data 00000000
+   axi_slave.sv taken back, caught by ready_withdrawn: FAIL cycle 427: readies AW 1 W 1 AR 0
+     after an aclk edge in a core reset
+   config_registers.sv taken back, caught by axi_reset_read: %Error: config_registers.sv:387:
+     Assertion failed in held_access_tb.dut.u_config_registers.acknowledge_only_on_request
+
+That part of the target was itself seen to fail when given a pattern that
+the failure line does not hold and a test that does not catch the part. Release 1.5's
 port traces, compared with those of the 1.4 sources carrying the same
 patch, were equal in all 13 bench runs and both held-set runs.
 

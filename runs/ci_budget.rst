@@ -109,7 +109,8 @@ bench                   ``low-power-port-trace-short``                          
                                                                                 output port compared in every cycle
 bench                   ``low-power-held-set-test``                             the held-set test on both RTLs, its sweep's reach and their traces           21
 bench                   ``reset-held-access-test``, ``_bad``                    the directed reset test on the three patched source trees, and on            74
-                                                                                the same trees without the patch, where every run must fail
+                                                                                the same trees without the patch, where every run must fail (in
+                                                                                commit 9a01f76, before each file of the patch was taken back alone)
 layout                  ``place`` and its checks                                release 1.0 through detailed placement, with the flow, floorplan,            36
                                                                                 fanout, latency and gating checks
 layout                  ``signoff-early``, ``equivalence``                      release 1.0's early sign-off and equivalence                                 33
