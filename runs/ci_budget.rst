@@ -92,7 +92,9 @@ in 8 min 44 s (524 s), with the layout lane in 521 s and the bench lane in
 442 s, while sign-off power runs, the kit's DRC and own checks of other
 folders ran on the machine. The times below are those of that run. A clean
 checkout of commit 72e67f3, alone on the machine, passed the same 35 steps
-in 7 min 7 s (427 s), the layout lane in 425 s and the bench lane in 372 s.
+in 7 min 7 s (427 s), the layout lane in 425 s and the bench lane in 372 s,
+and one of commit 4eac355, whose reset test also takes back each file of
+the patch alone, in 7 min 21 s, the bench lane in 412 s.
 
 ======================  ======================================================  ======================================================================  =======
 Lane                    Step                                                    What it runs                                                            Seconds
