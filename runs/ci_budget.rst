@@ -94,7 +94,9 @@ folders ran on the machine. The times below are those of that run. A clean
 checkout of commit 72e67f3, alone on the machine, passed the same 35 steps
 in 7 min 7 s (427 s), the layout lane in 425 s and the bench lane in 372 s,
 and one of commit 4eac355, whose reset test also takes back each file of
-the patch alone, in 7 min 21 s, the bench lane in 412 s.
+the patch alone, in 7 min 21 s, the bench lane in 412 s, and one of commit
+4194e67, which changes only the specification's text, in 7 min 34 s
+(454 s), the layout lane in 453 s and the bench lane in 438 s.
 
 ======================  ======================================================  ======================================================================  =======
 Lane                    Step                                                    What it runs                                                            Seconds

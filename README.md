@@ -150,8 +150,8 @@ release 1.4 on two short runs and its held-set test, the directed test of
 the reset handling on three blocks' sources and its bad inputs, and the
 early sign-off and equivalence of each placed layout, in two lanes after
 the source copies: the bench checks beside the layout steps. A clean
-checkout of 4eac355 with an empty HOME, alone on the machine, passed all 35
-steps in 7 min 21 s.
+checkout of 4194e67 with an empty HOME, alone on the machine, passed all 35
+steps in 7 min 34 s.
 What each step runs, its time and what CI
 leaves out are in [runs/ci_budget.rst](runs/ci_budget.rst). `make signoff`
 runs the full sign-off on every level outside CI, and the other make targets
